@@ -1,0 +1,385 @@
+=====================================
+Mazaruni-EBP interface specification
+=====================================
+
+1. Ports
+========
+
+The ``ebp`` block has one clock, one reset, five stream interfaces, a status
+output and the scan ports. Every port is synchronous to ``clk``. Every output
+is driven straight from a flip-flop, and every input is captured by a
+flip-flop after at most a few gates. The table lists every port with the edge
+of the block it is placed on and its external delay in mode ``func``. In mode
+``shift`` every port has an external delay of 5 ns.
+
+================  =====  =========  ====  ========  ==========================================
+Name              Width  Direction  Edge  External  Description
+================  =====  =========  ====  ========  ==========================================
+``clk``           1      input      west            clock, 943 ps in ``func``, 10 ns in
+                                                    ``shift``
+``rst_n``         1      input      west  472 ps    reset, active low, synchronous
+``idx_valid``     1      input      west  380 ps    index stream valid
+``idx_ready``     1      output     west  380 ps    index stream ready
+``idx_data``      64     input      west  380 ps    index or configuration record
+``req0_valid``    1      output     west  500 ps    request port 0 valid
+``req0_ready``    1      input      west  500 ps    request port 0 ready
+``req0_addr``     40     output     west  500 ps    byte address of the row, bits [2:0] zero
+``req0_tag``      6      output     west  500 ps    tag of the request
+``req1_valid``    1      output     west  500 ps    request port 1 valid
+``req1_ready``    1      input      west  500 ps    request port 1 ready
+``req1_addr``     40     output     west  500 ps    byte address of the row, bits [2:0] zero
+``req1_tag``      6      output     west  500 ps    tag of the request
+``ret0_valid``    1      input      west  500 ps    return port 0 valid
+``ret0_ready``    1      output     west  500 ps    return port 0 ready
+``ret0_data``     64     input      west  500 ps    header beat or data beat of a row
+``ret0_tag``      6      input      west  500 ps    tag of the row
+``ret1_valid``    1      input      west  500 ps    return port 1 valid
+``ret1_ready``    1      output     west  500 ps    return port 1 ready
+``ret1_data``     64     input      west  500 ps    header beat or data beat of a row
+``ret1_tag``      6      input      west  500 ps    tag of the row
+``pool_valid``    1      output     east  425 ps    pooled output valid
+``pool_ready``    1      input      east  425 ps    pooled output ready
+``pool_data``     128    output     east  425 ps    eight BF16 elements
+``pool_sample``   16     output     east  425 ps    sample of the bag
+``pool_table``    4      output     east  425 ps    table of the bag
+``pool_last``     1      output     east  425 ps    last beat of a pooled vector
+``err_tag``       1      output     east  472 ps    a row arrived with an idle tag, held until
+                                                    reset
+``scan_en``       1      input      west  472 ps    scan shift enable, 0 in ``func``
+``scan_in``       8      input      west  472 ps    scan chain inputs
+``scan_out``      8      output     east  472 ps    scan chain outputs
+================  =====  =========  ====  ========  ==========================================
+
+A cycle is one period of ``clk``. A signal's value in a cycle is the value
+sampled at the rising edge that ends the cycle.
+
+2. Stream handshake
+===================
+
+The index stream, both request ports, both return ports and the pooled output
+use valid and ready. The rules below hold at every one of them.
+
+1. A beat transfers in a cycle in which valid and ready are both high.
+2. A source that raises valid holds valid and all of its data signals
+   unchanged until the transfer. The block keeps this rule as a source, except
+   that reset drops its valid outputs without a transfer (section 10).
+3. A source never waits for ready before raising valid. A receiver may wait
+   for valid before raising ready.
+4. The block's ready and valid outputs come from flip-flops and never depend
+   within a cycle on any input. Each receiving port of the block has a skid
+   buffer, so its ready may fall one cycle after the buffer fills.
+5. Valid may be low between any two beats, including the beats of one row or
+   one pooled vector.
+
+3. Index stream
+===============
+
+The index stream carries two kinds of record, told apart by bit 63 of
+``idx_data``. Both kinds pass through the 128-record index queue in stream
+order, and each takes one queue entry.
+
+The index record has the fields below.
+
+=======  ===========  =======================================================
+Bits     Field        Description
+=======  ===========  =======================================================
+63       kind         0
+62       bag end      1 on the last record of a bag
+61:58    table        table number, 0 to 15
+57:42    sample       sample number, returned with the pooled vector
+41:32    reserved     ignored, driven 0
+31:0     row          row number within the table
+=======  ===========  =======================================================
+
+The configuration record has the fields below.
+
+=======  ===========  =======================================================
+Bits     Field        Description
+=======  ===========  =======================================================
+63       kind         1
+62:59    table        descriptor to rewrite, 0 to 15
+58       port         request port for the table's rows, 0 or 1
+57:56    reserved     ignored, driven 0
+55:40    stride       row stride in bytes, bits [42:40] read as 0
+39:0     base         base address in bytes, bits [2:0] read as 0
+=======  ===========  =======================================================
+
+A bag is the run of index records from the first index record after a bag end
+(or after reset) up to and including the next index record with bag end set.
+Every index record is one row of the bag, so a bag has at least one row. The
+index records of one bag are contiguous among the index records of the stream
+and must carry one sample and one table. Configuration records may stand
+between them (section 11.3).
+
+The row address is (base + row x stride) modulo 2^40, using the descriptor of
+the record's table. Because bits [2:0] of base and stride read as zero, every
+row starts on an 8-byte boundary and bits [2:0] of ``req0_addr`` and
+``req1_addr`` are always zero.
+
+4. Memory requests
+==================
+
+Each index record becomes one request for one row, issued on the port that
+the table's descriptor names, with the row address and a tag. The block issues
+at most one request per cycle over both ports, in stream order. Each request
+port has one output register, and a request waits there until it transfers.
+
+Tags 0 to 63 are common to both request ports, so at most 64 rows are in
+flight. A tag is in flight from the cycle its request is loaded into a request
+port register until the header of its row is looked up by the return arbiter,
+which releases it (section 11.2). The choice of a free tag is free.
+
+5. Row returns
+==============
+
+A row returns as nine beats on one return port, and every beat carries the
+request's tag on ``ret0_tag`` or ``ret1_tag``. A row may return on either port,
+whichever port its request used. The block looks up the tag of the header beat
+only, and frames the data beats by counting them on that port.
+
+Beat 0 is the header beat, with the fields below.
+
+=======  ===========  =======================================================
+Bits     Field        Description
+=======  ===========  =======================================================
+15:0     scale        FP16 scale of the row
+31:16    bias         FP16 bias of the row
+63:32    reserved     ignored
+=======  ===========  =======================================================
+
+Beats 1 to 8 are data beats. Each holds eight int8 elements in two's
+complement. Element j (0 to 7) of beat k is in bits [8j+7:8j] and is element
+8(k-1)+j of the row.
+
+The beats of rows on one port are never interleaved. Valid may be low between
+beats of a row.
+
+6. Pooled output
+================
+
+A pooled vector leaves as eight beats, beat 0 first. The table gives the
+contents of beat k (0 to 7).
+
+=================  =====  ==============================================================
+Signal             Bits   Content
+=================  =====  ==============================================================
+``pool_data``      128    elements 8k to 8k+7 in BF16, element 8k+i in bits [16i+15:16i]
+``pool_sample``    16     sample of the bag, on every beat
+``pool_table``     4      table of the bag, on every beat
+``pool_last``      1      1 on beat 7, 0 on beats 0 to 6
+=================  =====  ==============================================================
+
+The beats of one vector are never interleaved with those of another vector.
+Vectors leave in the order in which their bags complete, which is the order in
+which the bags' final rows pass the return arbiter, not the order of the index
+stream.
+
+Element e is the BF16 rounding of the bag's FP32 product sum plus its FP32
+bias sum, accumulated from +0.0 in the order in which the arbiter passes the
+rows, as defined in the design specification (section 4). A NaN leaves as
+0x7FC0. A zero leaves as 0x0000.
+
+Where the testbench cannot reproduce the arbiter's order, it accepts a result
+y against the model's result y_m, computed in any order of the same n rows,
+when both are finite and
+
+    abs(y - y_m) <= 2 (n + 1) 2^-24 T(e) + u,
+
+where T(e) is the sum of the magnitudes of the n products p(r,e) and the n
+biases b(r), and u is one BF16 unit in the last place at the larger magnitude
+of y and y_m. Non-finite results must match exactly, since they do not depend
+on the order.
+
+7. Status
+=========
+
+``err_tag`` is set when a row's header arrives with a tag that is not in
+flight (section 11.7). It is high no later than the fourth cycle after the
+transfer of that row's last beat and stays high until reset.
+
+8. Scan ports
+=============
+
+``scan_en`` selects mode ``shift`` when high and must be held low in mode
+``func``. In shift mode the eight chains shift from ``scan_in[i]`` to
+``scan_out[i]`` at up to 100 MHz. Every stage of a chain inverts, so a pattern
+comes out of a chain of N flip-flops inverted when N is odd. The macros are
+neither read nor written while ``scan_en`` is high. Functional operation after
+shift starts with a reset.
+
+9. Register-visible behaviour
+=============================
+
+The block holds 16 table descriptors, one per table number. They are written
+only by configuration records, cannot be read back, and are seen at the ports
+only through the address and port of each request. The table gives the fields
+of one descriptor.
+
+===========  =====  ===========  ===================================================
+Field        Bits   Reset value  Use
+===========  =====  ===========  ===================================================
+base         40     0            byte address of row 0, bits [2:0] read as 0
+stride       16     0            bytes from one row to the next, bits [2:0] read as 0
+port         1      0            request port for the table's rows
+===========  =====  ===========  ===================================================
+
+A table never configured since reset therefore reads every row at address 0
+on port 0. The table below gives the other state that is visible at the ports
+and its value after reset.
+
+==========================  ============================================
+State                       After reset
+==========================  ============================================
+Index queue                 empty
+Tags                        all 64 free
+Bag slots                   all 16 free, no bag open
+Output FIFO                 empty
+``err_tag``                 0
+Ready and valid outputs     0 until the end of reset (section 10)
+==========================  ============================================
+
+10. Reset at the ports
+======================
+
+``rst_n`` is synchronous and active low. The rules below give the behaviour
+of the ready and valid outputs (``idx_ready``, ``req0_valid``, ``req1_valid``,
+``ret0_ready``, ``ret1_ready``, ``pool_valid``) around reset.
+
+1. If ``rst_n`` is low in cycle t, every ready and valid output is low from
+   cycle t+1 for as long as the block is in reset.
+2. A transfer in cycle t is discarded by the reset, together with every record,
+   request, row and vector that the block holds.
+3. If ``rst_n`` is first high again in cycle u, every ready and valid output is
+   still low in cycles u and u+1. From cycle u+2 ``idx_ready``, ``ret0_ready``
+   and ``ret1_ready`` are high, and a transfer can take place.
+4. ``rst_n`` low for one cycle is a full reset.
+
+A request or pooled beat that transfers in cycle t has been seen by its
+receiver, but the block keeps no record of it. The integration notes give the
+system rule that makes this safe.
+
+11. Ordering and collisions
+===========================
+
+This section gives the outcome wherever two requests meet on one resource, or
+states that the order is free.
+
+11.1 Request issue
+------------------
+
+Requests are issued in stream order, one per cycle over both ports, and leave
+each port in stream order. Between the two ports no order is kept at the
+boundary, so a request on one port can transfer before an earlier request held
+on the other. The steering stalls at the queue head when the head record's
+port register is full, so a stalled port also holds back records for the other
+port behind it. The choice of tag and of bag slot is free.
+
+11.2 Tag freed and reused at once
+---------------------------------
+
+A tag is released when the return arbiter looks up its row's header. That is
+at the earliest in the cycle after the header's transfer, and before the row's
+last data beat has passed the arbiter. The freed tag may be issued again from
+the cycle after its release, so it can appear on ``req0_tag`` or ``req1_tag``
+while data beats of the old row with the same tag are still arriving. Those
+beats stay with the old row, because data beats are framed by their port. A
+header with that tag that is looked up after the new issue belongs to the new
+request.
+
+The fabric must therefore guarantee the following for every request.
+
+1. Exactly one row is returned for each transferred request, as nine beats on
+   one return port, with the request's tag on every beat.
+2. The header of that row is transferred after the request itself.
+3. No other row carries the tag while the request is outstanding. There is no
+   duplicate, retried or stale row.
+
+Under these rules the old row's header is always looked up before the tag can
+be issued again, so two rows with one tag are never confused. A bag slot is
+freed in the same way by its final row (design specification, section 2.3),
+and a new bag that takes it starts its sums from +0.0, so nothing of the old
+bag reaches the new one.
+
+11.3 Configuration record and rows of its table
+-----------------------------------------------
+
+A configuration record applies to every index record behind it in the stream
+and to none ahead of it, however close together they are. For records R1,
+C and R2 in that order, where C rewrites the descriptor of the table of R1 and
+R2, R1 is issued with the old base, stride and port and R2 with the new ones.
+Requests already issued or in flight are not affected. Of two configuration
+records for one table, the later one applies to the records behind it.
+
+A configuration record between index records of one bag neither ends nor
+splits the bag. The bag's rows behind it use the new descriptor, so a bag can
+have rows on both request ports.
+
+11.4 One bag's rows on both return ports
+----------------------------------------
+
+The rows of one bag may return on both ports. The arbiter is row-granular
+round robin. At a row boundary a port with a waiting header is granted, and
+when both ports have one, the port not granted last goes first. A granted port
+keeps the arbiter until the ninth beat of its row has passed, even while its
+valid is low between beats.
+
+The rows are accumulated in the order the arbiter passes them, and rows on one
+port pass in their port order. The results match the model exactly when the
+model sums in the arbiter's order, and within FP32 rounding by the bound of
+section 6 otherwise.
+
+11.5 Issue and header on one slot in one cycle
+----------------------------------------------
+
+The slot table has one update point per cycle. When a request is issued for a
+slot in the same cycle as a header of that slot is counted, the update merges
+both (count plus one and minus one, closed if the issued record has bag end).
+The header is not final, because the row just issued is outstanding. The bag
+completes when its last outstanding row returns after its bag end has been
+issued.
+
+A header that takes the count to 0 while the bag's bag-end record has not yet
+been issued is not final either. The bag stays open.
+
+11.6 Reset in mid-traffic
+-------------------------
+
+``rst_n`` resets the block together with the fabric's request and return
+channels of this tile and the sequencer's side of the index stream. No row
+requested before a reset therefore arrives after it, and no row is cut at a
+return port. The ready and valid outputs follow section 10, so no port accepts
+a transfer while the logic behind it is in reset, and a transfer in the cycle
+in which ``rst_n`` is first sampled low is discarded. The block starts empty
+after reset with the state of section 9.
+
+11.7 Row with an idle tag
+-------------------------
+
+A row whose header carries a tag that is not in flight is accepted in full,
+all nine beats, with the port's ready as for any row. It is discarded and
+changes no tag, slot, pooling buffer or vector. ``err_tag`` is set and stays
+high until reset. The tag table is not read for such a header.
+
+A row that arrives for a tag after its request is loaded into a port register
+but before the request transfers breaks rule 2 of section 11.2, and its
+outcome is not defined.
+
+11.8 pool_ready low for a long time
+-----------------------------------
+
+The output FIFO holds 24 pooled beats, three vectors. A final row starts in
+the lanes only when 8 FIFO entries are free, counting entries reserved by
+final rows still in the pipeline. While ``pool_ready`` is low the FIFO fills,
+the next final row waits at the entry of the lanes, and the rows behind it on
+both ports wait too. The return ports' ready outputs fall when their skid
+buffers fill, the steering goes on issuing while tags and slots last, and
+``idx_ready`` falls when the index queue is full. No record, row or beat is
+lost. When ``pool_ready`` rises, the vectors leave in completion order and
+traffic resumes.
+
+11.9 Vector order
+-----------------
+
+Vectors leave in completion order, which is the order in which the bags'
+final rows pass the arbiter. Two open bags may carry the same sample and
+table. Their vectors are then told apart only by that order.
