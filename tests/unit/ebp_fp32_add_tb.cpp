@@ -171,6 +171,18 @@ int main(int argc, char **argv)
     bench.push(a, b);
   }
 
+  // Deep cancellation near the bottom of the range, where the result can
+  // fall below the smallest normal
+  for (int i = 0; i < 200000; i++) {
+    uint32_t exponent = 1 + rng() % 40;
+    uint32_t fraction = random_fraction(rng);
+    uint32_t width = 1 + rng() % 24;
+    uint32_t a = pack(rng() & 1, exponent, fraction);
+    uint32_t b = pack(((a >> 31) ^ 1) & 1, exponent - (i & 1 && exponent > 1 ? 1 : 0),
+                      fraction ^ ((uint32_t)rng() & ((1u << width) - 1)));
+    if (i & 2) bench.push(a, b); else bench.push(b, a);
+  }
+
   // Every exponent difference from 0 to 40 and beyond, both orders
   for (int delta = 0; delta <= 48; delta++)
     for (int i = 0; i < 20000; i++) {
