@@ -87,6 +87,10 @@ module ebp
   logic                   issue_valid;
   logic [TAG_BITS-1:0]    issue_tag;
   logic [SLOT_BITS-1:0]   issue_slot;
+  logic                   load0_valid;
+  logic [TAG_BITS-1:0]    load0_tag;
+  logic                   load1_valid;
+  logic [TAG_BITS-1:0]    load1_tag;
   logic [SLOTS-1:0]       slot_busy;
   logic                   bag_issue_valid;
   logic [SLOT_BITS-1:0]   bag_issue_slot;
@@ -108,6 +112,10 @@ module ebp
     .issue_valid      (issue_valid),
     .issue_tag        (issue_tag),
     .issue_slot       (issue_slot),
+    .load0_valid      (load0_valid),
+    .load0_tag        (load0_tag),
+    .load1_valid      (load1_valid),
+    .load1_tag        (load1_tag),
     .slot_busy        (slot_busy),
     .bag_issue_valid  (bag_issue_valid),
     .bag_issue_slot   (bag_issue_slot),
@@ -144,6 +152,10 @@ module ebp
     .issue_slot    (issue_slot),
     .tag_available (tag_available),
     .free_tag      (free_tag),
+    .load0_valid   (load0_valid),
+    .load0_tag     (load0_tag),
+    .load1_valid   (load1_valid),
+    .load1_tag     (load1_tag),
     .header_take   (header_take),
     .header_tag    (header_tag),
     .header_live   (header_live),
@@ -238,34 +250,36 @@ module ebp
   logic                lane_zero;
   logic [32*LANES-1:0] lane_word;
   logic [32*LANES-1:0] lane_sum;
+  logic                drain_bias_context;
   logic                drain_valid;
   logic                drain_context;
   logic [2:0]          drain_beat;
   logic                drain_phase;
 
   ebp_pool_buffer u_pool_buffer (
-    .clk           (clk),
-    .reset         (reset),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .beat_valid    (beat_valid),
-    .beat_header   (beat_header),
-    .beat_index    (beat_index),
-    .beat_phase    (beat_phase),
-    .header_scale  (beat_elements[15:0]),
-    .row_slot      (row_slot),
-    .row_first     (row_first),
-    .row_final     (row_final),
-    .row_context   (row_context),
-    .lane_enable   (lane_enable),
-    .lane_scale    (lane_scale),
-    .lane_zero     (lane_zero),
-    .lane_word     (lane_word),
-    .lane_sum      (lane_sum),
-    .drain_valid   (drain_valid),
-    .drain_context (drain_context),
-    .drain_beat    (drain_beat),
-    .drain_phase   (drain_phase)
+    .clk                (clk),
+    .reset              (reset),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .beat_valid         (beat_valid),
+    .beat_header        (beat_header),
+    .beat_index         (beat_index),
+    .beat_phase         (beat_phase),
+    .header_scale       (beat_elements[15:0]),
+    .row_slot           (row_slot),
+    .row_first          (row_first),
+    .row_final          (row_final),
+    .row_context        (row_context),
+    .lane_enable        (lane_enable),
+    .lane_scale         (lane_scale),
+    .lane_zero          (lane_zero),
+    .lane_word          (lane_word),
+    .lane_sum           (lane_sum),
+    .drain_bias_context (drain_bias_context),
+    .drain_valid        (drain_valid),
+    .drain_context      (drain_context),
+    .drain_beat         (drain_beat),
+    .drain_phase        (drain_phase)
   );
 
   logic [31:0] lane_result [LANE_COUNT];
@@ -301,6 +315,7 @@ module ebp
     .context_bias_write     (context_bias_write),
     .context_bias_index     (context_bias_index),
     .context_bias           (context_bias),
+    .drain_bias_context     (drain_bias_context),
     .drain_valid            (drain_valid),
     .drain_context          (drain_context),
     .drain_beat             (drain_beat),

@@ -46,11 +46,18 @@ module ebp_accumulate_lane (
   );
 
   // Accumulate, stages F to I
-  // The first row of a bag adds to +0.0 in place of the buffer word.
+  // The first row of a bag adds to +0.0 in place of the buffer word. The
+  // flag arrives a stage early and is held here to keep its fanout local.
+  logic zero_f;
+
+  always_ff @(posedge lane_clk) begin
+    zero_f <= zero;
+  end
+
   ebp_fp32_add u_accumulate (
     .clk (lane_clk),
     .a   (product),
-    .b   (zero ? 32'd0 : word),
+    .b   (zero_f ? 32'd0 : word),
     .sum (sum)
   );
 

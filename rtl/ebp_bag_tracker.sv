@@ -187,7 +187,12 @@ module ebp_bag_tracker
     end
   end
 
-  assign credit_release = header3_valid & ~header_final;
+  always_ff @(posedge clk) begin
+    if (reset)
+      credit_release <= 1'b0;
+    else
+      credit_release <= header3_valid & ~header_final;
+  end
 
   // Drain identity of a final row
   assign context_identity_write = header3_valid & header_final;

@@ -18,6 +18,7 @@ module ebp_drain
   input  logic                   context_bias_index,
   input  logic [31:0]            context_bias,
 
+  input  logic                   drain_bias_context,
   input  logic                   drain_valid,
   input  logic                   drain_context,
   input  logic [2:0]             drain_beat,
@@ -150,6 +151,13 @@ module ebp_drain
     .gated_clk   (bias_add_clk)
   );
 
+  // Bias operand, common to all lanes
+  logic [31:0] bias_operand;
+
+  always_ff @(posedge clk) begin
+    bias_operand <= context_bias_entry[drain_bias_context];
+  end
+
   logic [16*LANES-1:0] result_half;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
@@ -158,7 +166,7 @@ module ebp_drain
     ebp_fp32_add u_bias_add (
       .clk (bias_add_clk),
       .a   (lane_sum[32*i +: 32]),
-      .b   (context_bias_entry[drain_context]),
+      .b   (bias_operand),
       .sum (pooled)
     );
 

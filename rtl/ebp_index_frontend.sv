@@ -61,8 +61,9 @@ module ebp_index_frontend
   end
 
   // Head credits
-  // Two head entries are shared by the records in the head and the reads in
-  // flight, so a read is issued only when one of them is free.
+  // Two head entries hold the records in the head and the reads in flight
+  // between them, so a read is issued only when one of them is free. A pop frees
+  // its entry a cycle later, to keep the issue decision off this path.
   logic       read_issue;
   logic       read_enable;
   logic       read_return;
@@ -70,7 +71,7 @@ module ebp_index_frontend
   logic [1:0] head_reserved;
 
   assign head_reserved = head_count + {1'b0, read_enable} + {1'b0, read_return};
-  assign read_issue    = queue_has_record & ((head_reserved < 2'd2) | head_pop);
+  assign read_issue    = queue_has_record & (head_reserved < 2'd2);
 
   always_ff @(posedge clk) begin
     if (reset)

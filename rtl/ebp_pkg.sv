@@ -7,7 +7,7 @@ package ebp_pkg;
   // Datapath width
   // Only 4 and 8 split a beat of eight elements and a buffer word of two.
   // Any other value sizes the lane arrays at zero, which stops elaboration.
-  localparam int LANES      = 8;
+  localparam int LANES      = 4;
   localparam int LANE_COUNT = ((LANES == 4) || (LANES == 8)) ? LANES : 0;
 
   localparam int BEAT_CYCLES = 8 / LANES;
@@ -28,9 +28,10 @@ package ebp_pkg;
   localparam int WORD_BITS = SLOT_BITS + 3;
 
   // Output FIFO
-  // A final row holds its eight entries for 23 cycles, from its header
-  // leaving the arbiter to its last beat leaving east, so three rows are
-  // needed to sustain single-row bags at 9 cycles.
+  // Every row reserves eight entries as its header enters the arbiter
+  // register, and a final row holds them until its last beat has left east.
+  // That loop is 23 cycles at 8 lanes, so three reservations must be open at
+  // once to sustain single-row bags at 9 cycles.
   localparam int OUTPUT_ENTRIES = 24;
 
   // Index stream records

@@ -27,6 +27,7 @@ module ebp_pool_buffer
   output logic [32*LANES-1:0]     lane_word,
   input  logic [32*LANES-1:0]     lane_sum,
 
+  output logic                    drain_bias_context,
   output logic                    drain_valid,
   output logic                    drain_context,
   output logic [2:0]              drain_beat,
@@ -133,13 +134,15 @@ module ebp_pool_buffer
   // Lane controls
   assign lane_enable = reset | beat_valid | stage_b_valid | stage_c_valid
                      | pipe_valid[D] | pipe_valid[E] | pipe_valid[F] | pipe_valid[G] | pipe_valid[H];
-  assign lane_zero   = pipe_first[F];
+  assign lane_zero   = pipe_first[E];
 
   // Drain controls
-  assign drain_valid   = pipe_valid[I] & pipe_final[I];
-  assign drain_context = pipe_context[I];
-  assign drain_beat    = pipe_address[I][2:0];
-  assign drain_phase   = pipe_phase[I];
+  // The bias context is given a stage early for the drain's operand register.
+  assign drain_bias_context = pipe_context[H];
+  assign drain_valid        = pipe_valid[I] & pipe_final[I];
+  assign drain_context      = pipe_context[I];
+  assign drain_beat         = pipe_address[I][2:0];
+  assign drain_phase        = pipe_phase[I];
 
   // ==========================================================================
   // Pooling macros
@@ -220,8 +223,9 @@ module ebp_pool_buffer
     assign word_read[m] = read_word;
 
     // Hazard check
-    // A word is read at least 9 cycles after the last write of its bag's
-    // previous row, so no write to it may still be pending in stages E to I.
+    // Rows reach the lanes at least ROW_CYCLES apart, more than the five
+    // stages from read to write, so no write to the word being read may
+    // still be pending in stages E to I.
     always @(posedge clk) begin
       if (!reset && read_enable) begin
         for (int s = E; s <= I; s++) begin

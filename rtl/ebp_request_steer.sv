@@ -19,6 +19,10 @@ module ebp_request_steer
   output logic                   issue_valid,
   output logic [TAG_BITS-1:0]    issue_tag,
   output logic [SLOT_BITS-1:0]   issue_slot,
+  output logic                   load0_valid,
+  output logic [TAG_BITS-1:0]    load0_tag,
+  output logic                   load1_valid,
+  output logic [TAG_BITS-1:0]    load1_tag,
 
   input  logic [SLOTS-1:0]       slot_busy,
   output logic                   bag_issue_valid,
@@ -107,19 +111,11 @@ module ebp_request_steer
   logic [SLOT_BITS-1:0] bag_slot;
 
   // Free slot
-  // A slot given out last cycle is not yet busy in the bag tracker.
-  logic [SLOTS-1:0]     slot_pending;
   logic [SLOTS-1:0]     slot_free;
   logic                 slot_available;
   logic [SLOT_BITS-1:0] first_free_slot;
 
-  always_comb begin
-    slot_pending = '0;
-    if (bag_issue_valid & bag_issue_new)
-      slot_pending[bag_issue_slot] = 1'b1;
-  end
-
-  assign slot_free      = ~slot_busy & ~slot_pending;
+  assign slot_free      = ~slot_busy;
   assign slot_available = |slot_free;
 
   always_comb begin
@@ -131,18 +127,22 @@ module ebp_request_steer
   end
 
   // Port room
-  // Each port holds two requests, counted from issue until they leave.
+  // Each port holds two requests at its output, and a request counts from
+  // its issue until it leaves, so the address stages never stall.
   logic [1:0] port_reserved [2];
   logic       port_room;
 
   assign port_room = (port_reserved[head_descriptor.port] != 2'd2);
 
   // Decision
+  // An issue is followed by one idle cycle. The tag choice and the slot
+  // table then both show it, so neither needs a bypass.
   logic                 index_head;
   logic [SLOT_BITS-1:0] slot_choice;
 
   assign index_head  = head_valid & ~index_record.config_record;
-  assign issue_valid = index_head & tag_available & (bag_open | slot_available) & port_room;
+  assign issue_valid = index_head & ~bag_issue_valid & tag_available
+                     & (bag_open | slot_available) & port_room;
   assign head_pop    = config_write | issue_valid;
   assign slot_choice = bag_open ? bag_slot : first_free_slot;
 
@@ -276,13 +276,16 @@ module ebp_request_steer
   assign level6_sum   = save_sum(level5_sum, level5_carry, stage1_base);
   assign level6_carry = save_carry(level5_sum, level5_carry, stage1_base);
 
-  // Stage 2: carry-save terms
+  // Stage 2: carry-save terms, low half of the final add
+  localparam int LOW_BITS  = 19;
+  localparam int HIGH_BITS = WORD_ADDR_BITS - LOW_BITS;
+
   logic                      stage2_valid;
   logic                      stage2_port;
   logic [TAG_BITS-1:0]       stage2_tag;
   logic [WORD_ADDR_BITS-1:0] stage2_sum;
   logic [WORD_ADDR_BITS-1:0] stage2_carry;
-  logic [ADDR_BITS-1:0]      stage2_address;
+  logic [LOW_BITS:0]         stage2_low;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -298,8 +301,35 @@ module ebp_request_steer
     stage2_carry <= level6_carry;
   end
 
-  // Final add
-  assign stage2_address = {stage2_sum + stage2_carry, 3'b000};
+  assign stage2_low = {1'b0, stage2_sum[LOW_BITS-1:0]} + {1'b0, stage2_carry[LOW_BITS-1:0]};
+
+  // Stage 3: high half of the final add
+  logic                 stage3_valid;
+  logic                 stage3_port;
+  logic [TAG_BITS-1:0]  stage3_tag;
+  logic [LOW_BITS:0]    stage3_low;
+  logic [HIGH_BITS-1:0] stage3_high_sum;
+  logic [HIGH_BITS-1:0] stage3_high_carry;
+  logic [HIGH_BITS-1:0] stage3_high;
+  logic [ADDR_BITS-1:0] stage3_address;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      stage3_valid <= 1'b0;
+    else
+      stage3_valid <= stage2_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    stage3_port       <= stage2_port;
+    stage3_tag        <= stage2_tag;
+    stage3_low        <= stage2_low;
+    stage3_high_sum   <= stage2_sum[WORD_ADDR_BITS-1:LOW_BITS];
+    stage3_high_carry <= stage2_carry[WORD_ADDR_BITS-1:LOW_BITS];
+  end
+
+  assign stage3_high    = stage3_high_sum + stage3_high_carry + {{(HIGH_BITS - 1){1'b0}}, stage3_low[LOW_BITS]};
+  assign stage3_address = {stage3_high, stage3_low[LOW_BITS-1:0], 3'b000};
 
   // ==========================================================================
   // Request ports
@@ -309,6 +339,8 @@ module ebp_request_steer
   logic                 request_ready [2];
   logic [ADDR_BITS-1:0] request_addr [2];
   logic [TAG_BITS-1:0]  request_tag [2];
+  logic                 load_valid [2];
+  logic [TAG_BITS-1:0]  load_tag [2];
 
   assign request_ready[0] = req0_ready;
   assign request_ready[1] = req1_ready;
@@ -323,11 +355,15 @@ module ebp_request_steer
     logic [TAG_BITS-1:0]  skid_tag;
     logic                 issue_here;
 
-    assign incoming    = stage2_valid & (stage2_port == p);
+    assign incoming    = stage3_valid & (stage3_port == p);
     assign transfer    = request_valid[p] & request_ready[p];
     assign output_free = ~request_valid[p] | request_ready[p];
     assign valid_next  = ~output_free | skid_valid | incoming;
     assign issue_here  = issue_valid & (head_descriptor.port == p);
+
+    // A request loaded into the output register puts its tag in flight.
+    assign load_valid[p] = output_free & (skid_valid | incoming);
+    assign load_tag[p]   = skid_valid ? skid_tag : stage3_tag;
 
     // Reservation count
     always_ff @(posedge clk) begin
@@ -344,8 +380,8 @@ module ebp_request_steer
 
     always_ff @(posedge clk) begin
       if (output_free) begin
-        request_addr[p] <= skid_valid ? skid_addr : stage2_address;
-        request_tag[p]  <= skid_valid ? skid_tag : stage2_tag;
+        request_addr[p] <= skid_valid ? skid_addr : stage3_address;
+        request_tag[p]  <= load_tag[p];
       end
     end
 
@@ -361,11 +397,16 @@ module ebp_request_steer
 
     always_ff @(posedge clk) begin
       if (incoming & (skid_valid | ~output_free)) begin
-        skid_addr <= stage2_address;
-        skid_tag  <= stage2_tag;
+        skid_addr <= stage3_address;
+        skid_tag  <= stage3_tag;
       end
     end
   end
+
+  assign load0_valid = load_valid[0];
+  assign load0_tag   = load_tag[0];
+  assign load1_valid = load_valid[1];
+  assign load1_tag   = load_tag[1];
 
   assign req0_valid = request_valid[0];
   assign req0_addr  = request_addr[0];

@@ -125,7 +125,6 @@ module ebp_return_arbiter
 
   assign header_take = start;
   assign header_tag  = port_tag[start_port];
-  assign row_start   = start & header_live;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -147,6 +146,16 @@ module ebp_return_arbiter
       row_port <= start_port;
       row_live <= header_live;
     end
+  end
+
+  // Output credits
+  // The take is registered to keep the tag lookup off the credit counter.
+  // Rows start at least 9 cycles apart, so the next start sees it.
+  always_ff @(posedge clk) begin
+    if (reset)
+      row_start <= 1'b0;
+    else
+      row_start <= start & header_live;
   end
 
   // Tag error

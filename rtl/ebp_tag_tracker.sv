@@ -16,6 +16,11 @@ module ebp_tag_tracker
   output logic                 tag_available,
   output logic [TAG_BITS-1:0]  free_tag,
 
+  input  logic                 load0_valid,
+  input  logic [TAG_BITS-1:0]  load0_tag,
+  input  logic                 load1_valid,
+  input  logic [TAG_BITS-1:0]  load1_tag,
+
   input  logic                 header_take,
   input  logic [TAG_BITS-1:0]  header_tag,
   output logic                 header_live,
@@ -23,9 +28,59 @@ module ebp_tag_tracker
 );
 
   // ==========================================================================
+  // Tag allocation
+  // ==========================================================================
+
+  // A tag is allocated from its issue until the cycle after its header is
+  // looked up, when the tag table read of that header clears it.
+  logic [TAGS-1:0]     allocated;
+  logic                read_enable;
+  logic [TAG_BITS-1:0] read_address;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      allocated <= '0;
+    else begin
+      if (read_enable)
+        allocated[read_address] <= 1'b0;
+      if (issue_valid)
+        allocated[issue_tag] <= 1'b1;
+    end
+  end
+
+  // Lowest free tag
+  // The choice is registered, so it misses a tag issued in the cycle before.
+  // The steering never issues in two cycles in a row for this reason.
+  logic [TAG_BITS-1:0] lowest_free;
+
+  always_comb begin
+    lowest_free = '0;
+    for (int t = TAGS - 1; t >= 0; t--) begin
+      if (!allocated[t])
+        lowest_free = TAG_BITS'(t);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      tag_available <= 1'b0;
+    else
+      tag_available <= ~&allocated;
+  end
+
+  always_ff @(posedge clk) begin
+    free_tag <= lowest_free;
+  end
+
+  // ==========================================================================
   // In-flight map
   // ==========================================================================
 
+  // A tag is in flight from the load of its request into a port register
+  // until its header is looked up. Every header clears its tag, which
+  // changes nothing for a tag not in flight and keeps the lookup off this
+  // path. The loads are applied last, so a stray header never clears a tag
+  // loaded in the same cycle.
   logic [TAGS-1:0] in_flight;
   logic            release_tag;
 
@@ -36,21 +91,12 @@ module ebp_tag_tracker
     if (reset)
       in_flight <= '0;
     else begin
-      if (issue_valid)
-        in_flight[issue_tag] <= 1'b1;
-      if (release_tag)
+      if (header_take)
         in_flight[header_tag] <= 1'b0;
-    end
-  end
-
-  // Lowest free tag
-  assign tag_available = ~&in_flight;
-
-  always_comb begin
-    free_tag = '0;
-    for (int t = TAGS - 1; t >= 0; t--) begin
-      if (!in_flight[t])
-        free_tag = TAG_BITS'(t);
+      if (load0_valid)
+        in_flight[load0_tag] <= 1'b1;
+      if (load1_valid)
+        in_flight[load1_tag] <= 1'b1;
     end
   end
 
@@ -78,12 +124,9 @@ module ebp_tag_tracker
   end
 
   // Read on release
-  // A tag leaves the in-flight map as its read is registered, so a new
-  // issue of that tag writes the macro one cycle after the read at the
-  // earliest.
-  logic                read_enable;
-  logic                read_return;
-  logic [TAG_BITS-1:0] read_address;
+  // The released tag is free for a new issue only after this read, so its
+  // next write comes later.
+  logic read_return;
 
   always_ff @(posedge clk) begin
     if (reset) begin
