@@ -3,6 +3,7 @@
 # ============================================================================
 
 include flow/flow.mk
+include flow/backend.mk
 
 SIGNOFF ?= signoff
 CONFIG  := signoff/ebp.toml
