@@ -2,13 +2,16 @@
 Mazaruni-EBP design review
 ==================================
 
+1. Findings
+===========
+
 The architecture was reviewed against the requirements before design work, by
 reviewers who had no part in it. They worked concrete cases through it and
 recomputed its budgets, and reported only faults they could show with a
 failing case. Every fault was fixed in the specification. The table lists each
 finding with its failing case, severity, fix and the test or run that covers
-it. Runs that do not exist yet are marked with the point in the flow at which
-they are planned.
+it. Bench runs are named by their plusargs, and runs of the flow by their run
+record. Checks without a recorded run yet are marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -25,30 +28,38 @@ they are planned.
        and the row's own bias was added only afterwards. A multi-row bag loses
        the bias of its final row.
      - high
-     - The final row takes the bias sum from the bias-sum adder's output,
-       which includes its own bias. The first row of a bag adds to +0.0, and
-       the final row writes no bias sum back.
-     - ``+test=single`` (single-row bags in reused slots),
-       ``+test=random`` (multi-row bags with nonzero biases)
+     - The final row takes the bias sum from the bias-sum adder's output in
+       cycle 7, which includes its own bias. The first row of a bag adds to
+       +0.0, and the final row writes no bias sum back.
+     - ``+test=single`` (multi-row bags on every slot, then single-row bags
+       into the reused slots), ``+test=random +seed=1`` and
+       ``+test=random +seed=2`` (multi-row bags with nonzero biases),
+       ``+test=vectors``
    * - DR-2
      - Two single-row bags returning together on both ports finish 9 cycles
        apart. One drain capture register is overwritten by the second bag
        while the first is still draining, so its later beats leave with the
        wrong sample, table and bias sum.
      - medium
-     - Each final row carries its sample, table and bias sum down the
-       pipeline with its beats.
-     - ``+test=single`` (two single-row bags 9 cycles apart, identifiers and
-       bias checked)
+     - The drain has two context registers (sample, table, bias sum), which
+       final rows take in turn, and each final row carries the 1-bit index of
+       its context down the pipeline. Rows pass the arbiter one at a time, so
+       at most two final rows are in the drain.
+     - ``+test=single`` (pairs of single-row bags started together on both
+       return ports, identifiers and bias checked)
    * - DR-3
      - With 16 FIFO entries, any stage added to the reservation loop leaves
        fewer than 8 free entries for the final row two places behind, so
        back-to-back single-row bags take 10 cycles a row instead of 9.
      - medium
-     - The FIFO holds 8 x ceil(L/9) entries for a loop of L cycles, which is
-       24 entries for loops up to 27 cycles.
-     - ``+test=workload`` (back-to-back single-row bags, ``row_cycles``
-       figure and the goal ``row_cycles_over_plan``)
+     - The FIFO holds 8 x ceil(L/R) entries for a loop of L cycles and rows
+       R cycles apart. Every row reserves at its grant, so L is 23 cycles at
+       8 lanes and the FIFO has 24 entries, which covers loops up to 27
+       cycles at 8 lanes and 51 at 4.
+     - ``+test=workload`` (back-to-back single-row bags,
+       ``bench_row_cycles`` = 17 at 4 lanes, goal ``row_cycles_over_plan``
+       at 0), ``+test=full`` (24 pooled beats in the 26 cycles after a long
+       ``pool_ready`` stall)
    * - DR-4
      - At 7 lanes one buffer word is read in two successive cycles, and the
        second write-back restores an element read before the first write,
@@ -56,18 +67,20 @@ they are planned.
        17 cycles a row rather than 64/LANES + 1.
      - medium
      - ``ebp_pkg`` accepts only 4 or 8 lanes, both within the accepted range.
+       Any other value sizes the lane arrays at zero.
      - LANES elaboration check in ``ebp_pkg`` (elaboration fails for other
-       values), every testbench run at the chosen LANES
+       values), every bench run at ``LANES`` = 4
    * - DR-5
      - Descriptors and slot state sit behind clock gates opened only by their
        valid signals, so a synchronous reset does not reach them. A descriptor
        keeps its old base, open slots keep their counts, and the next new bag
        waits for a slot forever. At power-up these registers stay unknown.
      - high
-     - Every clock gate is enabled while the internal reset is active.
-     - ``+test=reset`` (reset in mid-traffic with all descriptors and slots in
-       use), four-state simulation (Icarus) after reset, gate-level testbench
-       runs in sign-off
+     - Every one of the 85 clock gates is enabled while the internal reset is
+       active.
+     - ``+test=reset`` (reset in mid-traffic with every descriptor and slot in
+       use, then tables read as unconfigured), four-state simulation (Icarus)
+       after reset and gate-level testbench runs in sign-off, both planned
    * - DR-6
      - The tile is reset alone with 64 tags in flight. An old row arrives
        after reset with a tag that has been issued again and is summed into
@@ -75,11 +88,11 @@ they are planned.
        read as a header, so every later row is out of frame.
      - high
      - ``rst_n`` also resets the fabric channels of the tile and the
-       sequencer's side of the index stream. The interface specification and
-       the integration notes state the rule, and ``err_tag`` is not relied on
-       to catch late rows.
-     - Interface specification and integration notes, ``+test=reset`` with
-       the fabric and sequencer models reset with the block
+       sequencer's side of the index stream. The interface specification
+       (section 11.6) and the integration notes (section 3) state the rule,
+       and ``err_tag`` is not relied on to catch late rows.
+     - ``+test=reset`` with the fabric and sequencer models reset with the
+       block
    * - DR-7
      - The ready and valid outputs are cleared only after the registered
        reset acts, so for up to two cycles after ``rst_n`` falls a port accepts
@@ -89,16 +102,17 @@ they are planned.
      - The ready and valid output flip-flops take ``rst_n`` as sampled at the
        port and stay low until the internal reset ends. A transfer in the cycle
        in which ``rst_n`` is first sampled low is discarded.
-     - ``+test=reset`` (assertions on every ready and valid output around
-       reset, access in the first cycle after reset)
+     - ``+test=reset`` (every ready and valid output checked around reset, a
+       one-cycle reset followed by an access in the first cycle after it)
    * - DR-8
      - In shift mode chain data drives the macros' enables and addresses, so a
        128-word macro sees a read and a write of one address about once in
        512 cycles, which the macro model rejects.
      - medium
-     - The wrappers hold the read and write enables low while ``scan_en`` is
-       high and during reset. Functional operation after shift starts with a
-       reset.
+     - The wrappers gate the read and write enables combinationally with
+       ``scan_en`` and the ``rst_n`` port, so both are low during shift and
+       while ``rst_n`` is low, also from a random power-up state. Functional
+       operation after shift starts with a reset of at least two cycles.
      - Scan shift simulation through every chain with the macro models,
        planned for the first full layout pass
    * - DR-9
@@ -107,11 +121,12 @@ they are planned.
        7,000 to 7,300 um2 starts the planned 13,200 um2 core near 65% rather
        than 54%.
      - high
-     - The estimate counts flip-flops at 0.3645 um2 and other cells at about
-       0.10 um2, for a core of about 16,500 um2 (190 um x 87 um). The outline
-       is fixed at RTL freeze from the synthesized area.
-     - First-synthesis cell count and floorplan utilization report, planned
-       for the first synthesis
+     - The outline is derived from the synthesized area with flip-flops at
+       scan area, 7,417.3 um2 of cells and 1,638.6 um2 of macros, which gives
+       a core of 16,769 um2 (die 195.64 um x 88.83 um) at 54.0%. It is the
+       candidate for RTL freeze.
+     - Synthesis 1 (``runs/synthesis_lanes.rst``) for the area, Placement 1
+       (``runs/placement_first.rst``) for the starting utilization of 54.0%
    * - DR-10
      - With equal thirds, the middle band holds the four pooling macros and
        the lanes at about 75% while the west band is near 35%. Growth from
@@ -120,16 +135,17 @@ they are planned.
      - medium
      - Each band is sized by its own cell and macro area, so all three start
        at the core utilization.
-     - Placement density and band utilization report (runs/), planned for the
-       first full layout pass
+     - Placement 1 (``runs/placement_first.rst``), bands at 55.1%, 54.5% and
+       54.4% after placement. The bands after the clock tree are not yet
+       recorded.
    * - DR-11
      - The cell table summed to 51,500 rather than 50,000 and had no line for
        hold buffers at macro inputs and scan paths. About 53,500 cells would be
        placed, and LANES chosen on the synthesized count alone overshoots.
      - low
-     - The table has a line of 4,500 cells for hold, clock tree and repair
-       buffers and sums to 50,000. LANES is chosen on the synthesized count
-       plus that line.
-     - First-synthesis cell count against the cell budget, planned for the
-       first synthesis, and the placed cell count, planned for the first full
-       layout pass
+     - The budget has a line of 4,500 cells for hold, clock tree and repair
+       buffers, and LANES was chosen on the synthesized count plus that line.
+       At 4 lanes 51,755 cells were synthesized and 53,488 instances placed.
+     - Synthesis 1 (``runs/synthesis_lanes.rst``) at both lane counts,
+       Placement 1 (``runs/placement_first.rst``). The cells added by the
+       clock tree stage are not yet recorded against the line.

@@ -36,8 +36,13 @@ vector whose beat with ``pool_last`` it has not received when reset is
 asserted, because the tile stops sending a vector when it is reset.
 
 ``rst_n`` is synchronous to ``clk`` and arrives with at most 472 ps of external
-delay. One cycle low is a full reset of the tile. Functional traffic after
-scan shift starts with a reset.
+delay. Besides its entry register it gates the enables of the tile's six
+macros directly, and both paths are timed within that budget. One cycle low
+is a full reset of the tile in functional operation. After power-up and after
+scan shift, ``rst_n`` must be held low for at least two cycles with
+``scan_en`` low, so that the macro enables are cleared before they are
+released (design specification, section 3). Functional traffic after scan
+shift starts with such a reset.
 
 4. Fabric obligations
 =====================
@@ -79,11 +84,17 @@ rule and the fabric's rule 5.
 7. Physical integration
 =======================
 
+The tile is a rectangle of 195.64 um x 88.83 um with its long axis from west
+to east. This outline is the candidate for RTL freeze and has not yet been
+declared frozen, so it can still change with the synthesized area (design
+specification, section 8.5).
+
 The index, request, return, clock, reset, scan enable and scan input pins are
-on the west edge, and the pooled output, ``err_tag`` and scan output pins are
-on the east edge, all on M4 and M6. No pin is on the north or south edge.
+on the west edge (317 pins), and the pooled output, ``err_tag`` and scan
+output pins are on the east edge (160 pins), all on M4 and M6 in the order of
+the design specification, section 7.3. No pin is on the north or south edge.
 Signals inside the tile use M2 to M7. M8 and M9 carry power only, and the
-supply pins are on M9.
+supply pins are on M9, nine for VDD and nine for VSS.
 
 The tile's static IR drop is held within 3% of the supply on each rail,
 counting 3 mW for each of its six macros. In the accelerator the drop of the

@@ -66,8 +66,10 @@ use valid and ready. The rules below hold at every one of them.
 3. A source never waits for ready before raising valid. A receiver may wait
    for valid before raising ready.
 4. The block's ready and valid outputs come from flip-flops and never depend
-   within a cycle on any input. Each receiving port of the block has a skid
-   buffer, so its ready may fall one cycle after the buffer fills.
+   within a cycle on any input. The ready of a receiving port is computed a
+   cycle ahead from the room behind it (a two-entry skid buffer at each return
+   port, the index queue at the index port), so a beat offered while ready is
+   high always has room.
 5. Valid may be low between any two beats, including the beats of one row or
    one pooled vector.
 
@@ -121,13 +123,14 @@ row starts on an 8-byte boundary and bits [2:0] of ``req0_addr`` and
 
 Each index record becomes one request for one row, issued on the port that
 the table's descriptor names, with the row address and a tag. The block issues
-at most one request per cycle over both ports, in stream order. Each request
-port has one output register, and a request waits there until it transfers.
+at most one request every two cycles over both ports, in stream order. Each
+request port holds up to two requests, in its output register and a skid
+register behind it, and a request waits there until it transfers.
 
 Tags 0 to 63 are common to both request ports, so at most 64 rows are in
-flight. A tag is in flight from the cycle its request is loaded into a request
-port register until the header of its row is looked up by the return arbiter,
-which releases it (section 11.2). The choice of a free tag is free.
+flight. A tag is in flight from the cycle its request is loaded into the
+port's output register until the header of its row is looked up by the return
+arbiter, which releases it (section 11.2). The choice of a free tag is free.
 
 5. Row returns
 ==============
@@ -204,8 +207,8 @@ transfer of that row's last beat and stays high until reset.
 ``func``. In shift mode the eight chains shift from ``scan_in[i]`` to
 ``scan_out[i]`` at up to 100 MHz. Every stage of a chain inverts, so a pattern
 comes out of a chain of N flip-flops inverted when N is odd. The macros are
-neither read nor written while ``scan_en`` is high. Functional operation after
-shift starts with a reset.
+neither read nor written while ``scan_en`` is high or ``rst_n`` is low.
+Functional operation after shift starts with a reset.
 
 9. Register-visible behaviour
 =============================
@@ -227,16 +230,21 @@ A table never configured since reset therefore reads every row at address 0
 on port 0. The table below gives the other state that is visible at the ports
 and its value after reset.
 
-==========================  ============================================
+==========================  ==================================================
 State                       After reset
-==========================  ============================================
+==========================  ==================================================
 Index queue                 empty
 Tags                        all 64 free
 Bag slots                   all 16 free, no bag open
-Output FIFO                 empty
+Output FIFO                 empty, 24 entries free
 ``err_tag``                 0
 Ready and valid outputs     0 until the end of reset (section 10)
-==========================  ============================================
+Data outputs                not reset, undefined until their first valid beat
+==========================  ==================================================
+
+The data outputs are ``req0_addr``, ``req0_tag``, ``req1_addr``, ``req1_tag``,
+``pool_data``, ``pool_sample``, ``pool_table`` and ``pool_last``. They are
+meaningful only while the valid of their interface is high.
 
 10. Reset at the ports
 ======================
@@ -252,11 +260,13 @@ of the ready and valid outputs (``idx_ready``, ``req0_valid``, ``req1_valid``,
 3. If ``rst_n`` is first high again in cycle u, every ready and valid output is
    still low in cycles u and u+1. From cycle u+2 ``idx_ready``, ``ret0_ready``
    and ``ret1_ready`` are high, and a transfer can take place.
-4. ``rst_n`` low for one cycle is a full reset.
+4. ``rst_n`` low for one cycle is a full reset in functional operation. After
+   power-up and after scan shift it must be low for at least two cycles with
+   ``scan_en`` low (integration notes, section 3).
 
 A request or pooled beat that transfers in cycle t has been seen by its
 receiver, but the block keeps no record of it. The integration notes give the
-system rule that makes this safe.
+system rule that makes this safe in section 3.
 
 11. Ordering and collisions
 ===========================
@@ -267,24 +277,26 @@ states that the order is free.
 11.1 Request issue
 ------------------
 
-Requests are issued in stream order, one per cycle over both ports, and leave
-each port in stream order. Between the two ports no order is kept at the
-boundary, so a request on one port can transfer before an earlier request held
-on the other. The steering stalls at the queue head when the head record's
-port register is full, so a stalled port also holds back records for the other
-port behind it. The choice of tag and of bag slot is free.
+Requests are issued in stream order, at most one every two cycles over both
+ports, and leave each port in stream order. Between the two ports no order is
+kept at the boundary, so a request on one port can transfer before an earlier
+request held on the other. A request counts against its port from its issue
+until it transfers, and the steering stalls at the queue head while the head
+record's port has two requests counted, so a stalled port also holds back
+records for the other port behind it. The choice of tag and of bag slot is
+free.
 
 11.2 Tag freed and reused at once
 ---------------------------------
 
 A tag is released when the return arbiter looks up its row's header. That is
 at the earliest in the cycle after the header's transfer, and before the row's
-last data beat has passed the arbiter. The freed tag may be issued again from
-the cycle after its release, so it can appear on ``req0_tag`` or ``req1_tag``
-while data beats of the old row with the same tag are still arriving. Those
-beats stay with the old row, because data beats are framed by their port. A
-header with that tag that is looked up after the new issue belongs to the new
-request.
+last data beat has passed the arbiter. The freed tag can be presented again on
+``req0_tag`` or ``req1_tag`` from the seventh cycle after the lookup, while
+data beats of the old row with the same tag are still arriving. Those beats
+stay with the old row, because data beats are framed by their port. A header
+with that tag that is looked up after the new request is loaded into its
+output register belongs to the new request.
 
 The fabric must therefore guarantee the following for every request.
 
@@ -356,7 +368,8 @@ after reset with the state of section 9.
 -------------------------
 
 A row whose header carries a tag that is not in flight is accepted in full,
-all nine beats, with the port's ready as for any row. It is discarded and
+all nine beats, with the port's ready as for any row. It waits at the arbiter
+for 8 free output credits like any row but takes none. It is discarded and
 changes no tag, slot, pooling buffer or vector. ``err_tag`` is set and stays
 high until reset. The tag table is not read for such a header.
 
@@ -367,11 +380,12 @@ outcome is not defined.
 11.8 pool_ready low for a long time
 -----------------------------------
 
-The output FIFO holds 24 pooled beats, three vectors. A final row starts in
-the lanes only when 8 FIFO entries are free, counting entries reserved by
-final rows still in the pipeline. While ``pool_ready`` is low the FIFO fills,
-the next final row waits at the entry of the lanes, and the rows behind it on
-both ports wait too. The return ports' ready outputs fall when their skid
+The output FIFO holds 24 pooled beats, three vectors. Every row passes the
+return arbiter only when 8 FIFO entries are free, counting entries reserved by
+rows still in the pipeline, because a row's finality is known only after it
+has passed. A row found not final gives its entries back. While ``pool_ready``
+is low the FIFO fills, the next row waits at the arbiter, and the rows behind
+it on both ports wait too. The return ports' ready outputs fall when their skid
 buffers fill, the steering goes on issuing while tags and slots last, and
 ``idx_ready`` falls when the index queue is full. No record, row or beat is
 lost. When ``pool_ready`` rises, the vectors leave in completion order and

@@ -20,19 +20,21 @@ also on the west edge. Each row is dequantized with its FP16 scale, the rows
 of a bag are summed in FP32, the bag's bias sum is added, and the pooled
 64-element vector leaves the east edge in BF16 towards the interaction engine.
 The ports, record formats and ordering rules are given in the interface
-specification (``interface.rst``). System rules for the fabric, the sequencer
-and reset are given in the integration notes (``integration.rst``).
+specification, sections 1 to 11. System rules for the fabric, the sequencer
+and reset are given in the integration notes, sections 3 to 6.
 
 The block is one level, hardened flat on ASAP7 with one clock of 943 ps
-(1.06 GHz). About 50,000 placed cells and six SRAM macros fit one flat run,
-and a single clock leaves no crossing to isolate, so no level below ``ebp`` is
-planned. The top module, the sign-off configuration and the specification's
-limits are all named ``ebp``.
+(1.06 GHz). Its first placement holds 53,488 instances and six SRAM macros in
+one flat run, and a single clock leaves no crossing to isolate, so no level
+below ``ebp`` is planned. The top module, the sign-off configuration and the
+specification's limits are all named ``ebp``.
 
 The lane count ``LANES`` in ``ebp_pkg`` sizes the dequantize, accumulate and
-drain datapath. It is planned at 8. Only 4 and 8 divide both a beat of eight
-elements and a buffer word of two elements, so elaboration fails for any other
-value. The value is chosen after the first synthesis (section 8.7).
+drain datapath, and it is set to 4. Only 4 and 8 divide both a beat of eight
+elements and a buffer word of two elements. Any other value sizes the lane
+arrays at zero, so elaboration fails. The value was chosen from the first
+synthesis at both counts (section 8.7). At 4 lanes the block accepts one row
+every 17 cycles.
 
 2. Units and the row pipeline
 =============================
@@ -47,23 +49,28 @@ the first synthesis.
 =====================  ===========================  =====================================================
 Unit                   Module                       Function
 =====================  ===========================  =====================================================
-Index front end        ``ebp_index_frontend``       skid buffer, 128-record queue in the index-queue
-                                                    macro, prefetch of the queue head
+Index front end        ``ebp_index_frontend``       input register, 128-record queue in the index-queue
+                                                    macro, two-entry prefetch of the queue head
 Request steering       ``ebp_request_steer``        record decode, 16 descriptors, slot and tag
-                                                    allocation, address calculation, request issue
-Tag tracker            ``ebp_tag_tracker``          64-tag in-flight map, tag-table macro (tag to slot)
-Return arbiter         ``ebp_return_arbiter``       two skid buffers, row-granular round robin, header
-                                                    decode, tag lookup and release
-Dequantize lane        ``ebp_dequant_lane``         int8 times FP16 scale, exact FP32 product
-                                                    (``LANES`` instances)
-Accumulate lane        ``ebp_accumulate_lane``      FP32 read-modify-write of the pooling buffers
-                                                    (``LANES`` instances)
-Pooling buffer         ``ebp_pool_buffer``          four pooling macros, word address slot x 8 + beat
+                                                    allocation, three-stage address pipeline, two
+                                                    request registers per port
+Tag tracker            ``ebp_tag_tracker``          64-tag allocation and in-flight maps, tag-table
+                                                    macro (tag to slot)
+Return arbiter         ``ebp_return_arbiter``       two-entry skid buffer per port, row-granular round
+                                                    robin, output credit check, header decode
+Accumulate lane        ``ebp_accumulate_lane``      element delay, dequantizer and FP32 adder of one
+                                                    lane (``LANES`` instances)
+Dequantize lane        ``ebp_dequant_lane``         int8 times FP16 scale, exact FP32 product (one in
+                                                    each accumulate lane, one as the bias converter)
+Pooling buffer         ``ebp_pool_buffer``          four pooling macros, word address slot x 8 + beat,
+                                                    beat stages and lane controls
 Bag tracker            ``ebp_bag_tracker``          16 slots holding sample, table, outstanding rows,
-                                                    closed flag, first-row flag and FP32 bias sum
-Drain                  ``ebp_drain``                bias add and BF16 rounding per lane, output FIFO,
-                                                    pooled output port
-Common                 ``ebp_fp32_add``             pipelined FP32 adder
+                                                    closed flag, first-row flag and FP32 bias sum,
+                                                    final-row test, bias pipeline
+Drain                  ``ebp_drain``                two drain contexts, bias add and BF16 rounding per
+                                                    lane, output FIFO, output credits, pooled output
+                                                    port
+Common                 ``ebp_fp32_add``             three-stage FP32 adder
 Common                 ``ebp_ram_128x64``,          macro wrappers
                        ``ebp_ram_64x64``
 Common                 ``ebp_clock_gate``           clock-gate wrapper
@@ -74,35 +81,52 @@ Common                 ``ebp_pkg``                  parameters and record layout
 ----------------
 
 A row arrives as a header beat followed by eight data beats on one return
-port. The table below counts cycles from the cycle in which the header beat is
-in the return port's input register (cycle 0). Data beat k (1 to 8) is in that
-register in cycle k. The table is for 8 lanes.
+port. Cycles are counted from the cycle in which the header beat is at the
+head of the return port's skid buffer, the port input register (cycle 0).
+The table gives the steps of the header beat.
 
-+--------------+------------------------------+--------------+--------------------------------+
-| Header cycle | Header beat                  | Beat k cycle | Data beat k                    |
-+==============+==============================+==============+================================+
-| 0            | port input register          | k            | port input register            |
-+--------------+------------------------------+--------------+--------------------------------+
-| 1            | arbiter register, tag-table  | k+1          | arbiter register               |
-|              | read issued                  |              |                                |
-+--------------+------------------------------+--------------+--------------------------------+
-| 2            | slot number from tag table   | k+2          | dequantize stage 1             |
-+--------------+------------------------------+--------------+--------------------------------+
-| 3            | slot state read, first and   | k+3          | FP32 product, pooling-buffer   |
-|              | final flags, count decrement |              | read issued                    |
-+--------------+------------------------------+--------------+--------------------------------+
-| 4 to 7       | bias-sum addition, result    | k+4 to k+7   | buffer data, FP32 addition,    |
-|              | ready by cycle 8             |              | write-back                     |
-+--------------+------------------------------+--------------+--------------------------------+
-|                                             | k+8 to k+11  | final row only: bias addition, |
-|                                             |              | BF16 rounding, output FIFO     |
-+                                             +--------------+--------------------------------+
-|                                             | k+12         | pooled beat k-1 leaves east    |
-+---------------------------------------------+--------------+--------------------------------+
+========  ===================================================================
+Cycle     Header beat
+========  ===================================================================
+0         port input register, round-robin grant, check for 8 free output
+          credits, tag lookup in the in-flight map
+1         arbiter register, tag-table read, FP16 bias captured
+2         tag-table data, bias converted to FP32 by a dequantizer with
+          element 1
+3         slot number, merged slot update (issue plus one, header minus
+          one), first and final flags, slot freed if final, sample and
+          table written to a drain context, scale passed to the lanes
+4 to 7    bias-sum addition, written back to the slot in cycle 7, or to the
+          drain context if the row is final
+========  ===================================================================
 
-At 4 lanes each data beat spends two cycles in every lane stage, and each of
-those cycles reads and writes whole words of two of the four pooling macros.
-A row then occupies the lanes for 17 cycles.
+Data beat k (1 to 8) is in the port input register in cycle k when the beats
+arrive without gaps. The table gives its steps at 8 lanes.
+
+========  ===================================================================
+Cycle     Data beat k
+========  ===================================================================
+k         port input register
+k+1       arbiter register
+k+2       element delay
+k+3       pooling-buffer read enable and address registered
+k+4       buffer read, element into the dequantizer
+k+5       buffer data registered
+k+6       product and buffer word into the adder (+0.0 in place of the
+          buffer word for the first row of a bag)
+k+9       sum written back, 5 cycles after the read, or passed to the bias
+          adders for a final row
+k+12      bias-add result rounded to BF16 and written to the output FIFO
+k+14      pooled beat k-1 valid at the east port
+========  ===================================================================
+
+At 4 lanes each data beat stays two cycles in the arbiter register, four
+elements a cycle, and each half passes the stages of the table one cycle
+after the other. The first half reads and writes pooling macros 0 and 1, and
+the second half macros 2 and 3. Beat k is in the arbiter register in cycles
+2k and 2k+1 when the beats arrive without gaps. The drain writes the output
+FIFO with the second half, so pooled beat k-1 is valid in cycle 2k+14. A row
+then occupies the lanes for 17 cycles.
 
 Stages may move in the RTL as long as the read-to-write distance of
 section 2.3, the latency bound of section 8.3 and the FIFO depth rule of
@@ -113,14 +137,15 @@ section 8.2 still hold.
 
 One row at a time goes to the lanes, so rows reach the lanes at least
 64/``LANES`` + 1 cycles apart. Each accumulator word is read once per row and
-written back at most 5 cycles later, so a word is never read while an earlier
-write to it is pending, and a macro never sees a read and a write of one
-address in one cycle. No forwarding path is needed. The RTL asserts the
-read-to-write distance.
+written back 5 cycles later, so a word is never read while an earlier write to
+it is pending, and a macro never sees a read and a write of one address in one
+cycle. No forwarding path is needed. The RTL asserts the read-to-write
+distance.
 
-The first row of a bag to return adds its products to +0.0 in place of the
-buffer data, and its bias to +0.0 in place of the slot's bias sum. The
-pooling buffers therefore need no clearing and no reset sweep.
+The first row of a bag reads nothing and adds its products to +0.0 in place
+of the buffer data, and its bias to +0.0 in place of the slot's bias sum. A
+final row writes nothing back. The pooling buffers therefore need no clearing
+and no reset sweep.
 
 A row is final when its slot is closed and the row takes the outstanding count
 from 1 to 0. The slot table has one update point per cycle, which merges an
@@ -128,44 +153,61 @@ issue (count plus one, closed on bag end) with a header (count minus one). The
 final test uses the merged count, so an issue in the same cycle as a header
 keeps that header from being final.
 
+Every row waits at the arbiter until 8 output credits are free, because its
+finality is known only in cycle 3. The grant takes the 8 credits. A row found
+not final gives them back, and they count again from cycle 5. A final row
+holds them until its pooled beats leave east, one credit returning with each
+beat. A row whose header carries an idle tag waits for the credits like any
+row but takes none. There are 24 credits, one for each output FIFO entry, and
+the depth that follows from this loop is derived in section 8.2.
+
 The drain streams. The sums of the final row pass straight from the
 accumulate adders to the bias adders and the BF16 rounding, and the pooling
 buffers are never read to drain a bag. A read-based drain would need eight read
 cycles of buffers that are busy 8 cycles in 9 and would cut the throughput of
 short bags.
 
-The final row carries its own drain context down the pipeline with its beats.
-The sample and table are taken from the slot in cycle 3, and the bias sum is
-taken from the output of the bias-sum adder, which already includes the final
-row's own bias. The final row writes no bias sum back, and the slot can be
-given to a new bag from cycle 4. Final rows can start 9 cycles apart and a drain
-lasts about 17 cycles, so two final rows can be in the drain at once and no
-single capture register may stand in for the carried context.
+The drain has two context registers, each holding a sample, a table and a
+bias sum. Final rows take them in turn, and each final row carries the 1-bit
+index of its context down the pipeline with its beats. The sample and table
+are written from the slot in cycle 3. The bias sum is written in cycle 7 from
+the output of the bias-sum adder, which already includes the final row's own
+bias, and the final row writes no bias sum back to the slot. The slot is freed
+in cycle 3 and can take a new bag from cycle 4.
 
-The lanes start a final row only when 8 output FIFO entries are free, counting
-entries reserved by final rows still in the pipeline. A reservation is held
-from the final test until the row's last pooled beat leaves east. The FIFO
-depth that follows from this loop is derived in section 8.2.
+Rows pass the arbiter one at a time, at least 64/``LANES`` + 1 cycles apart.
+A context is in use from cycle 3 of its final row until the bias operand of
+the row's last beat is taken, in cycle 16 at 8 lanes and cycle 24 at 4 lanes,
+so at most two final rows hold a context at once. The next final row that
+uses the same context passes the arbiter at least 18 cycles later (34 at
+4 lanes) and writes it in its own cycle 3, after the first row has finished
+with it. A single capture register would be overwritten while
+the previous final row is still draining.
 
-The steering issues at most one request per cycle, in stream order. It stalls
-at the queue head when it lacks a free tag, a free slot for a new bag, or a
-free output register on the port named by the record's descriptor. No
-dependency runs from a request back to a return, so the block cannot deadlock
-while the fabric returns every row and ``pool_ready`` is eventually high.
+The steering issues at most one request every two cycles, in stream order,
+so the tag choice and the slot table both show an issue before the next one
+and neither needs a bypass. It stalls at the queue head when it lacks a free
+tag, a free slot for a new bag, or room on the port named by the record's
+descriptor. Each request port holds two requests, in its output register and
+a skid register, and a request counts against its port from its issue until
+it transfers, so the three address stages never stall. No dependency runs from
+a request back to a return, so the block cannot deadlock while the fabric
+returns every row and ``pool_ready`` is eventually high.
 
 3. Memories
 ===========
 
 The six macros are the ASAP7 platform's fake register files, each behind a
-wrapper. The table lists them.
+wrapper. The table lists them by wrapper instance. The macro itself is
+``u_macro`` inside each wrapper.
 
-=====================================  ======================  ============  ==========================================
-Instance                               Master                  Words x bits  Use
-=====================================  ======================  ============  ==========================================
-``u_index_queue_ram``                  ``fakeregfile_128x64``  128 x 64      index queue
-``u_pool_ram0`` to ``u_pool_ram3``     ``fakeregfile_128x64``  128 x 64      pooling buffers, two FP32 elements a word
-``u_tag_ram``                          ``fakeregfile_64x64``   64 x 64       tag to slot
-=====================================  ======================  ============  ==========================================
+================================================  ======================  ============  ==========================================
+Wrapper instance                                  Master                  Words x bits  Use
+================================================  ======================  ============  ==========================================
+``u_index_frontend/u_index_queue_ram``            ``fakeregfile_128x64``  128 x 64      index queue
+``u_pool_buffer/g_macro[0..3].u_pool_ram``        ``fakeregfile_128x64``  128 x 64      pooling buffers, two FP32 elements a word
+``u_tag_tracker/u_tag_ram``                       ``fakeregfile_64x64``   64 x 64       tag to slot
+================================================  ======================  ============  ==========================================
 
 The pooling buffers hold 16 slots of 64 FP32 elements, which is exactly
 4 x 128 x 64 bits. The word address is slot x 8 + beat. Macro m holds
@@ -177,11 +219,19 @@ The tag table is written when a tag is issued and read when the tag's header
 is looked up. A header whose tag is not in flight does not read the tag table,
 because the issue of that same tag could be writing the word in that cycle.
 
-Each wrapper (``ebp_ram_128x64``, ``ebp_ram_64x64``) holds the read and write
-enables low while ``scan_en`` is high and while the block is in reset, so
-shifting never reads and writes one address in one cycle. Functional operation
-after shift starts with a reset. Macro contents are undefined after reset and
-are never read before they are written.
+Each wrapper (``ebp_ram_128x64``, ``ebp_ram_64x64``) gates the read and write
+enables with ``scan_en`` and with the ``rst_n`` port, so both enables are low
+while ``scan_en`` is high or ``rst_n`` is low. The gate is combinational, so
+a flip-flop state left by shifting or by power-up can never make a read and a
+write of one address before reset has acted, in gate-level simulation as well.
+The flip-flops that drive the enables are cleared by the registered reset at
+the end of the second cycle of ``rst_n`` low with ``scan_en`` low. After
+power-up and after shift, ``rst_n`` must therefore stay low for at least two
+such cycles, because after a one-cycle reset those flip-flops would hold for
+one cycle a value computed from the state before it. Functional operation
+after shift starts with such a reset. Macro contents are
+undefined after reset and are never read before they are written
+(section 2.3).
 
 The platform's shipped Verilog model does not match the macro's LEF pins, so
 the project uses its own simulation model. That model reads on the rising edge
@@ -193,9 +243,10 @@ never does.
 The macros' Liberty view is characterized at the typical corner only
 (0.70 V, 25 C). Sign-off therefore derates the macro arcs by 10%, which gives
 a clock-to-output time of 240 ps and a setup time of 55 ps. Every macro output
-is registered before further logic, and every macro input is driven by a
-flip-flop placed next to the macro. Figures that rest on this typical-only
-view are estimates. The macros have no GDS and are black boxes in DRC and LVS.
+is registered before further logic. The macro inputs other than the two
+enables come straight from flip-flops or constants, and the enables pass only
+the gate described above. Figures that rest on this typical-only view are
+estimates. The macros have no GDS and are black boxes in DRC and LVS.
 
 4. Arithmetic
 =============
@@ -217,9 +268,12 @@ whose rows 1 to n are passed by the return arbiter in that order, element e
 
 The product is exact because an int8 magnitude has at most 8 significant bits
 and an FP16 significand 11. Every product and every bias is a multiple of
-2^-24, so no FP32 sum becomes subnormal and the FP32 adders need no subnormal
-path. Because every sum starts from +0.0 under RNE, a zero result is always
-+0.0 (0x0000).
+2^-24, so every nonzero FP32 sum is at least 2^-24 in magnitude and none is
+subnormal. The FP32 adder relies on this. It reads an exponent of 0 as zero
+and flushes results below the normal range to zero, with no subnormal path.
+The reference model has full IEEE 754 subnormal arithmetic, and the two agree
+on every value the block can produce. Because every sum starts from +0.0
+under RNE, a zero result is always +0.0 (0x0000).
 
 A NaN or infinity in a scale or a bias propagates as IEEE 754 defines (for
 example, an infinite scale times a zero element gives a NaN). Every NaN result
@@ -229,7 +283,8 @@ Infinities leave as 0x7F80 and 0xFF80.
 Accumulation follows the arbiter's order, which is the return order. The
 results therefore match the reference model exactly when the model sums in
 that order, and within FP32 rounding otherwise. The bound used by the
-testbench for the second case is given in the interface specification.
+testbench for the second case is given in the interface specification,
+section 6.
 
 5. Clocking and reset
 =====================
@@ -264,20 +319,26 @@ are derived in section 8.1.
 ``rst_n`` is active low and synchronous to ``clk``. The block has one clock
 domain, so a reset of that domain is a reset of the whole block. ``rst_n`` is
 registered at entry, and the flow builds the tree that fans the registered
-reset out. One cycle of ``rst_n`` low resets every register.
+reset out. One cycle of ``rst_n`` low is a full reset.
 
 Reset empties the index queue and the skid buffers, frees every tag and slot,
-clears the 16 descriptors, the error flag and the output FIFO, and holds every
-ready and valid output low. Macro contents are not cleared (section 3).
+clears the 16 descriptors, the error flag and the output FIFO, restores the
+24 output credits, and holds every ready and valid output low. Datapath
+registers are not reset and are never used before they are written. The data
+outputs (``pool_data``, ``pool_sample``, ``pool_table``, ``pool_last``,
+``req0_addr``, ``req0_tag``, ``req1_addr``, ``req1_tag``) are not reset
+either, while every ready and valid output and ``err_tag`` are. Macro contents
+are not cleared (section 3).
 
 The ready and valid output flip-flops (``idx_ready``, ``req0_valid``,
 ``req1_valid``, ``ret0_ready``, ``ret1_ready``, ``pool_valid``) take ``rst_n``
-as sampled at the port, not the registered reset. If ``rst_n`` is low in
+as sampled at the port as well as the registered reset. If ``rst_n`` is low in
 cycle t, these outputs are low from cycle t+1. They stay low until the
 registered internal reset has ended. A transfer completed in cycle t is
 discarded by the reset, so no port accepts a transfer while the logic behind
 it is in reset. The cycle-exact rules at the ports are in the interface
-specification.
+specification, section 10. The macro enables are gated by the ``rst_n`` port
+itself (section 3).
 
 Every clock gate is enabled while the internal reset is active, so the reset
 reaches every gated register, including the descriptors and the slot table.
@@ -286,7 +347,7 @@ A reset of the block alone with rows in flight would let stale rows reach
 reused tags and would break the framing of a row cut by the reset. ``rst_n``
 therefore also resets the fabric's request and return channels of this tile
 and the sequencer's side of the index stream. The integration notes state this
-as a system rule.
+as a system rule in section 3.
 
 6. Test
 =======
@@ -295,19 +356,42 @@ The block has full scan. Every flip-flop is an ASAP7 ``SDFH`` scan flip-flop.
 Its only output is QN, so each stage of a chain inverts, and a pattern shifted
 through a chain of N flip-flops comes out inverted when N is odd.
 
-Eight chains run from ``scan_in[7:0]`` on the west edge to ``scan_out[7:0]`` on
-the east edge, ordered by placement from west to east. The RTL declares the
-scan ports and ties ``scan_out`` low, and the flow replaces the flip-flops and
-stitches the chains. Shift runs at 100 MHz (``scan_clk``) in mode ``shift``.
+The RTL declares the scan ports and ties ``scan_out`` low. The floorplan stage
+replaces every ``DFFHQN`` of the synthesized netlist with the ``SDFH`` of the
+same drive by a database edit, with ``SE`` on ``scan_en`` (8,916 flip-flops at
+4 lanes). After global placement the flow cuts the core into eight horizontal
+strips, chain 0 at the north, and stitches each strip from west to east, from
+``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge. The
+chains hold 1,114 or 1,115 flip-flops. Shift runs at 100 MHz (``scan_clk``) in
+mode ``shift``.
 
-Clock gates are ASAP7 ``ICG`` cells behind ``ebp_clock_gate``, with the test
-enable (``SE``) on ``scan_en`` so that every gated register shifts. The gates
-sit on the descriptors, the slot table, the output FIFO and the lane pipeline
-registers, enabled by their valid signals and forced on in reset.
+Clock gates are ASAP7 ``ICGx1`` cells instantiated behind ``ebp_clock_gate``,
+with the test enable (``SE``) on ``scan_en`` so that every gated register
+shifts. Each gate is enabled by its valid or write signal and forced on while
+the internal reset is active. The table lists the gates at 4 lanes.
 
-The stock ASAP7 platform lists ``SDF*`` and ``ICG*`` as dont-use cells. The
-generated platform set-up must release exactly the ``SDFH`` and ``ICG``
-cells that this section names and keep every other stock entry.
+==========================================  =====
+Gated registers                             Gates
+==========================================  =====
+Table descriptors                           16
+Slot sample and table                       16
+Slot bias sums                              16
+Bias pipeline of the bag tracker            1
+Lane pipelines, one per lane                4
+Pooling-buffer read-data registers          4
+Drain contexts (identity and bias sum)      4
+Drain bias adders                           1
+Output FIFO words                           23
+Total                                       85
+==========================================  =====
+
+The stock ASAP7 platform lists ``*x1p*``, ``*xp*``, ``SDF*`` and ``ICG*`` as
+dont-use cells. The generated platform set-up keeps every stock entry and adds
+``DFFHQx4``, ``DFFLQx4``, ``DFFLQN*``, ``DFFASRHQN*``, ``DHLx*`` and ``DLLx*``.
+The dont-use list does not stop a cell instantiated in the RTL or placed by a
+database edit, so the ``ICGx1`` gates and the ``SDFH`` flip-flops need no
+release from it. The set-up lists the Vt flavours LVT and then RVT and leaves
+SLVT out.
 
 In shift mode the macro enables are held low (section 3). Functional
 operation after shift starts with a reset.
@@ -318,64 +402,73 @@ operation after shift starts with a reset.
 7.1 Outline and bands
 ---------------------
 
-The outline is a rectangle of about 2.2:1 with the long axis from west to
-east, sized for 54% starting utilization and fixed at RTL freeze (section 8.5).
-Utilization counts standard cells and macros against the core area.
+The outline is a rectangle with the long axis from west to east. The die is
+195.64 um x 88.83 um, a ratio of 2.20, and the core, inset by 1.08 um on every
+side, is 193.48 um x 86.67 um (16,769 um2). The core starts at 54.0%
+utilization, counting standard cells at the area of their scan flip-flops and
+macros against the core area. The outline is derived in section 8.5. It is the
+candidate for RTL freeze and has not yet been declared frozen.
 
 The floorplan follows the data flow in three bands across the long axis. Each
 band is sized by its own cell and macro area so that all three start at the
-core's utilization (section 8.6). The table gives the content of each band.
+core's utilization (section 8.6). The table gives the extent and content of
+each band.
 
-=======  ===============================================================================
-Band     Content
-=======  ===============================================================================
-West     port registers and skid buffers, index front end with the index-queue macro
-         near the index pins, request steering and address pipeline near the request
-         pins, tag tracker with the tag-table macro and the return arbiter near the
-         return pins, bag tracker at the east side of the band
-Middle   the four pooling macros as a 2 x 2 group, the dequantize and accumulate lanes
-         at the macro pins
-East     bias adders, BF16 rounding, output FIFO and pooled output port
-=======  ===============================================================================
+=======  ================  ========================================================================
+Band     x (um)            Content
+=======  ================  ========================================================================
+West     1.08 to 44.22     port registers and skid buffers, index front end with the index-queue
+                           macro near the index pins, request steering and address pipeline near
+                           the request pins, tag tracker with the tag-table macro and the return
+                           arbiter near the return pins
+Middle   44.22 to 131.63   the four pooling macros in two columns, the accumulate lanes and the
+                           pooling-buffer logic in the channel between them, the bag tracker
+East     131.63 to 194.56  drain contexts, bias adders, BF16 rounding, output FIFO and pooled
+                           output port
+=======  ================  ========================================================================
 
-The bag tracker is placed in the west band because its single update point
-merges issues from the steering and headers from the arbiter, both of which
-sit in the west band.
+The bag tracker is counted in the middle band. The row slot, flags and context
+index that it computes go to the pooling buffer and on to the drain, and
+placement pulls it next to the lanes.
 
 7.2 Macro placement
 -------------------
 
 All signal pins of a ``fakeregfile`` macro are on M4 along one short side,
 which faces west in orientation R0. The table gives the placement of each
-macro.
+macro, with its lower-left corner in die coordinates.
 
-=======================  =======  ===========================  ===========
-Instance                 Band     Position                     Orientation
-=======================  =======  ===========================  ===========
-``u_index_queue_ram``    West     north, behind the index      MY
-                                  port registers
-``u_tag_ram``            West     south, behind the return     MY
-                                  port registers
-``u_pool_ram0``          Middle   group, west column, north    R0
-``u_pool_ram1``          Middle   group, west column, south    R0
-``u_pool_ram2``          Middle   group, east column, north    MY
-``u_pool_ram3``          Middle   group, east column, south    MY
-=======================  =======  ===========================  ===========
+==============================  =======  =========================  ================  ===========  ====
+Macro of wrapper                Band     Position                   Origin (um)       Orientation  Pins
+==============================  =======  =========================  ================  ===========  ====
+``u_index_queue_ram``           West     north                      18.576, 54.000    MY           east
+``u_tag_ram``                   West     south                      18.576, 2.160     MY           east
+``g_macro[0].u_pool_ram``       Middle   west column, north         57.024, 54.000    MY           east
+``g_macro[1].u_pool_ram``       Middle   west column, south         57.024, 2.160     MY           east
+``g_macro[2].u_pool_ram``       Middle   east column, north         110.592, 54.000   R0           west
+``g_macro[3].u_pool_ram``       Middle   east column, south         110.592, 2.160    R0           west
+==============================  =======  =========================  ================  ===========  ====
 
-The pooling group stands back to back, with the pins of the west column facing
-west and those of the east column facing east. At 8 lanes, lanes 0 to 3 sit
-west of the group at macros 0 and 1, and lanes 4 to 7 sit east of it at
-macros 2 and 3. The group is 67.2 um tall, which leaves about 20 um of the
-87 um core height for the channels above and below it. The two west-band
-macros face east, towards the steering and the arbiter that read them, and
-their write registers sit on that side too. Each macro carries a placement
-halo that the floorplan script sets.
+The pooling macros stand in two columns that face each other across a lane
+channel of 45.2 um. At 4 lanes every lane reads and writes two of the four
+macros, one in each column (section 3), so the lanes and the pooling-buffer
+logic sit in the channel between the pins. The channel is sized from the area
+of that logic at the starting utilization plus both keep-outs. The macros of
+each column stand at the north and south core edges, 18.2 um apart.
+
+The two west-band macros face east, towards the steering and the arbiter that
+read them, and their write registers sit on that side too. They stand 17.5 um
+from the core's west edge, which leaves a channel for the port registers whose
+rows stay long enough to take taps. Each macro has a 2.16 um keep-out, clipped
+to the core, that the floorplan script sets. Macro origins lie on a 0.432 um
+grid in x and a 2.16 um grid in y.
 
 7.3 Pin plan
 ------------
 
-Signal pins are placed on M4 and M6, which run horizontally along the west and
-east edges. The table gives the order of the ports along each edge.
+Signal pins are placed on M4 and M6, alternating between the two layers, which
+run horizontally along the west and east edges. The table gives the order of
+the ports along each edge.
 
 =======  ========================================================================  ======
 Edge     Ports, north to south                                                     Pins
@@ -385,15 +478,15 @@ West     ``idx_*``, ``req0_*``, ``req1_*``, ``clk``, ``rst_n``, ``scan_en``,    
 East     ``pool_*``, ``err_tag``, ``scan_out``                                     160
 =======  ========================================================================  ======
 
-The west edge carries 317 pins over about 87 um, an average pitch of 0.27 um,
+The west edge carries 317 pins over about 86 um, an average pitch of 0.27 um,
 which is more than five M4 tracks (0.048 um) per pin before M6 is used. No pin
 is placed on the north or south edge.
 
 7.4 Layers and power grid
 -------------------------
 
-Signals route on M2 to M7, and M1 carries only cell pins. M8 and M9 carry power
-only. The table gives the power grid by layer.
+Signals route on M2 to M7 and the clock on M4 to M7, and M1 carries only cell
+pins. M8 and M9 carry power only. The table gives the power grid by layer.
 
 =========  ================================================================
 Layer      Use
@@ -436,31 +529,33 @@ The other ports are ``rst_n``, ``err_tag``, ``scan_en``, ``scan_in`` and
 ``scan_out``, which take half the period. In mode ``shift`` every port has
 5 ns, half the 10 ns shift period, which leaves 4,972 ps inside.
 
-A pipelined FP32 adder needs two or three stages at SS within about 870 ps,
-and so does the address multiplier (32 x 13 bits). SLVT cells are held to at
-most 32% of the cells, so critical paths are met by pipelining rather than by
-threshold voltage.
+The FP32 adder has three stages, and so has the address calculation (a
+32 x 13-bit multiply and the base add), to fit about 870 ps at SS. The
+platform set-up leaves SLVT out (section 6), so the SLVT share is 0% against
+the specification's cap of 32%, and critical paths are met by pipelining
+rather than by threshold voltage. After placement the closest port path runs
+from ``req0_ready`` into the tag tracker's in-flight map with 16.2 ps of slack
+(Placement 1, ``runs/placement_first.rst``).
 
 8.2 Output FIFO depth
 ---------------------
 
-A final row reserves 8 FIFO entries at its final test and holds them until its
-last pooled beat leaves east. Let L be the number of cycles from one
-reservation to the first final test that can count those entries as free
-again. Back-to-back single-row bags make a final test every 9 cycles, so
-ceil(L/9) reservations are outstanding at once, and sustaining 9 cycles a row
-while ``pool_ready`` stays high needs
+Every row takes 8 credits at its grant in cycle 0, and a final row holds them
+until its pooled beats leave east (section 2.3). Let L be the number of cycles
+from a grant to the first grant that can count the final row's credits as free
+again, and R = 64/``LANES`` + 1 the spacing of back-to-back single-row bags.
+Then ceil(L/R) reservations are outstanding at once, and sustaining one row
+every R cycles while ``pool_ready`` stays high needs
 
-    depth = 8 x ceil(L / 9) entries.
+    depth = 8 x ceil(L / R) entries.
 
-With the pipeline of section 2.2 the reservation is made in cycle 3 and the
-last beat leaves in cycle 20, so the entries count as free in cycle 21 and L is
-18. The design allows about 21 cycles for three-stage adders, a registered credit
-and transport stages across the long axis. The FIFO has 24 entries, which
-covers loops up to 27 cycles. A deeper pipeline between the final test and the
-east port needs a deeper FIFO by this rule. At 4 lanes final rows are 17
-cycles apart and the rule divides by 17, so 24 entries cover loops up to
-51 cycles.
+At 8 lanes the last pooled beat, from data beat 8, is valid east in cycle 22,
+and its credit counts from cycle 23. L is then 23 and R is 9, which needs 24
+entries. The FIFO has 24 entries, a 23-word array and the output register,
+which covers loops up to 27 cycles at 8 lanes. At 4 lanes the last beat
+leaves in cycle 30, so L is 31 and R is 17, which needs 16 entries, and the
+24 entries cover loops up to 51 cycles. A deeper pipeline between the grant
+and the east port needs a deeper FIFO by this rule.
 
 8.3 Latency
 -----------
@@ -470,98 +565,126 @@ is transferred at a return port to the cycle in which the first beat of the
 pooled vector is presented with ``pool_valid`` high, without contention and
 with ``pool_ready`` high. The specification's bound is 17 cycles.
 
-By the pipeline of section 2.2 the last data beat is transferred in cycle 7
-and pooled beat 0, made from data beat 1, leaves in cycle 13. The planned
-latency is therefore 6 cycles, and the 11 cycles of slack may be spent on
-transport stages across the long axis within the FIFO rule of section 8.2. At
-4 lanes the data beats arrive at half rate while the first pooled beat still
-depends only on data beat 1, so the latency is shorter. The testbench measures
-the figure (``bench_latency_cycles``).
+At 4 lanes the first pooled beat is valid in cycle 16 (section 2.2). Once the
+two-entry skid buffer is full, the return port takes a beat every two cycles,
+so the last data beat of a row sent without gaps transfers in cycle 12 and the
+latency is 4 cycles. The testbench measures the same figure
+(``bench_latency_cycles`` = 4, ``+test=workload``, sign-off run
+``--only design,bench``). At 8 lanes the last beat would transfer in cycle 7
+and the first pooled beat leave in cycle 15, a latency of 8 cycles.
 
 8.4 Throughput
 --------------
 
 A row occupies the lanes for one header cycle and 64/``LANES`` data cycles, so
 the block accepts one row every 64/``LANES`` + 1 cycles. That is 9 cycles at
-8 lanes and 17 at 4. The testbench measures ``bench_row_cycles`` on back-to-back
-single-row bags, and the specification's goal ``row_cycles_over_plan``
-requires (``bench_row_cycles`` - 1) x ``bench_lanes`` - 64 to be at most 0.
+8 lanes and 17 at 4. The testbench measures ``bench_row_cycles`` = 17 and
+``bench_lanes`` = 4 on back-to-back single-row bags (``+test=workload``,
+sign-off run ``--only design,bench``). The specification's goal
+``row_cycles_over_plan`` requires (``bench_row_cycles`` - 1) x
+``bench_lanes`` - 64 to be at most 0, and it is 0.
 
 8.5 Area and outline
 --------------------
 
-The area estimate counts scan flip-flops at 0.3645 um2 (``SDFHx1``, 1.35 um x
-0.27 um) and other cells at about 0.10 um2. The macros add 5 x 280.9 um2 for
-the 128 x 64 macros and 234.1 um2 for the 64 x 64 macro, about 1,640 um2. The
-core area is the sum divided by the starting utilization of 0.54, and the
-outline follows from the 2.2:1 aspect ratio as height = sqrt(area / 2.2) and
-width = 2.2 x height, rounded to whole rows (0.27 um) and sites (0.054 um).
+The outline is derived from the first synthesis at ``LANES`` = 4 (Synthesis 1,
+``runs/synthesis_lanes.rst``). Flip-flops are counted at the area of the
+``SDFH`` scan flip-flop that replaces them before placement. The table gives
+the figures.
 
-The estimate made before synthesis is given in the table. Its counts include
-the buffer line of section 8.7.
+=======================================  ==========  ====================
+Item                                     Count       Area (um2)
+=======================================  ==========  ====================
+Standard cells                           51,755      6,767.3
+Flip-flops among them                    8,916
+Clock gates among them                   85
+Standard cells, flip-flops as ``SDFH``               7,417.3
+Macros                                   6           1,638.6
+Content                                              9,055.9
+Core at 54%                                          16,769
+=======================================  ==========  ====================
 
-=============================  ============  ==============
-Item                           Count         Area (um2)
-=============================  ============  ==============
-Scan flip-flops                about 8,700   about 3,170
-Other cells                    about 41,300  about 4,130
-Macros                         6             about 1,640
-Total                                        about 8,940
-Core at 54%                                  about 16,500
-Outline at 2.2:1                             190 um x 87 um
-=============================  ============  ==============
-
-These figures are estimates. The first synthesis replaces them, and the
-outline is fixed at RTL freeze from the synthesized cell area and the macro
-area. Because the estimate includes about 450 um2 of hold, clock tree and
-repair buffers that the synthesized netlist does not yet contain, a floorplan
-drawn on the estimated outline would start near 51%.
+The core area is the content divided by the starting utilization of 0.54. The
+die, with a 1.08 um margin on every side, takes the 2.2:1 aspect ratio, and
+the core's height and width are rounded to whole rows (0.27 um) and sites
+(0.054 um). This gives the core of 193.48 um x 86.67 um and the die of
+195.64 um x 88.83 um in section 7.1. The content does not include the tap,
+hold, clock-tree and repair cells that the flow adds after synthesis, so
+utilization rises through the flow (54.6% after placement).
 
 8.6 Band sizing
 ---------------
 
-Each band's length along the long axis is the core length times the band's
-share of the total content area, where content is the band's cell area plus
-its macro area. Every band then starts at the core utilization. The table gives
-the estimate at 8 lanes, using the cell budget of section 8.7 at the estimate's
-mean of about 0.146 um2 per cell and sharing the buffer line in proportion to
-cell count.
+Each band's length along the long axis is its content divided by the starting
+utilization and the core height. A band's content is the cell area of its
+units, flip-flops at scan area, plus its macro area, and the 1.1 um2 of logic
+at the top level is divided among the bands in proportion. Every band then
+starts at 54.0%. The table gives the bands of the first synthesis at
+``LANES`` = 4 and their utilization after placement, counted by cell centre
+(Placement 1, ``runs/placement_first.rst``).
 
-=======  =============  ==========  ============  ==========  ===========
-Band     Cells          Cell area   Macro area    Share       Length
-=======  =============  ==========  ============  ==========  ===========
-West     about 11,000   1,600 um2   515 um2       about 24%   about 45 um
-Middle   about 18,700   2,730 um2   1,124 um2     about 43%   about 82 um
-East     about 20,300   2,970 um2   0             about 33%   about 63 um
-=======  =============  ==========  ============  ==========  ===========
+=======  ===================================  ===========  ==========  ==========  ==========
+Band     Units                                Content      Length      Start       Placed
+=======  ===================================  ===========  ==========  ==========  ==========
+West     index front end, request steering,   2,019 um2    43.14 um    54.0%       55.1%
+         tag tracker, return arbiter, two
+         macros
+Middle   four accumulate lanes, pooling       4,091 um2    87.40 um    54.0%       54.5%
+         buffer, bag tracker, four macros
+East     drain                                2,946 um2    62.94 um    54.0%       54.4%
+=======  ===================================  ===========  ==========  ==========  ==========
 
-At RTL freeze the bands are re-sized from the synthesized area of each unit.
-Equal thirds of the same core would start the middle band near 70% and the
-west band near 39%, and the growth from scan, clock tree and repair buffers
-would then fall mostly on the middle band.
+The floorplan script sizes the bands from the synthesized netlist on every
+run. Equal thirds of the same core would start the middle band near 73% and
+the west band near 36%, and the growth from scan, clock tree and repair
+buffers would then fall mostly on the middle band.
 
 8.7 Cell budget
 ---------------
 
-The planned cells are given by unit at 8 lanes. The table includes a line for
-the hold, clock tree and repair buffers that the flow adds after synthesis.
+``LANES`` was chosen from 4 and 8 as the value whose synthesized cell count
+plus a line of 4,500 hold, clock-tree and repair buffers comes nearest 50,000
+placed cells. The table gives the counts at both values (Synthesis 1,
+``runs/synthesis_lanes.rst``, and Placement 1, ``runs/placement_first.rst``).
 
-=====================================  ========
-Unit                                   Cells
-=====================================  ========
-Dequantize and accumulate lanes        17,000
-Drain, bias adders and BF16 rounding   12,000
-Output FIFO (24 entries)               6,500
-Steering, descriptors and address      4,000
-Bag tracker                            3,500
-Tag tracker, arbiter, front end        2,500
-Hold, clock tree and repair buffers    4,500
-Total                                  50,000
-=====================================  ========
+=================================  ==============  ==============
+Figure                             ``LANES`` = 8   ``LANES`` = 4
+=================================  ==============  ==============
+FP32 adders                        17              9
+Synthesized cells                  69,808          51,755
+Synthesized cells plus 4,500       74,308          56,255
+Placed instances                   70,814          53,488
+Flip-flops at placement            10,229          8,916
+Cycles per row                     9               17
+=================================  ==============  ==============
 
-These counts are estimates. ``LANES`` is chosen from 4 and 8 as the value
-whose synthesized cell count plus the buffer line comes nearest 50,000 placed
-cells. No logic is added to reach a size.
+At 8 lanes the seventeen FP32 adders (one per lane for accumulation, one per
+lane for the bias add, one for the bias sum) of about 2,070 cells each made up
+half of the cells, so 4 lanes comes nearest 50,000. The table gives the
+synthesized cells of each unit at 4 lanes.
+
+=====================================  ========  ===========
+Unit                                   Cells     Flip-flops
+=====================================  ========  ===========
+Accumulate lanes (4)                   13,744    1,104
+Drain                                  19,518    4,091
+Bag tracker                            7,489     1,330
+Request steering                       6,068     1,258
+Return arbiter                         1,864     369
+Index front end                        1,127     231
+Tag tracker                            1,063     158
+Pooling buffer                         870       374
+Top level                              12        1
+Total                                  51,755    8,916
+=====================================  ========  ===========
+
+The 53,488 placed instances are the synthesized cells less 2,036 instances
+removed in global placement, nearly all of them buffers taken out by its
+timing-driven repair, plus 2,961 tap and end-cap cells and 808 ``scan_en``
+buffers. Of them, 50,527 are
+outside the taps and end caps. The hold, clock-tree and repair buffers of the
+clock tree stage are not part of these counts. No logic is added to reach a
+size.
 
 9. Sign-off
 ===========
@@ -585,7 +708,10 @@ Scan shift simulation            a pattern shifts through every chain of the sti
                                  section 6 and no macro error
 Four-state simulation (Icarus)   no control output is unknown after reset
 SLVT share                       SLVT cells are at most 32% of the cells
-Core utilization                 the floorplan starts at 54% on the frozen outline
+Floorplan and scan targets       the placed design keeps the outline ratio, the starting
+                                 utilization of 54%, the macro orientations and keep-outs,
+                                 the pin sides and order, the routing layers and every
+                                 flip-flop on one of the eight chains
 Clock insertion delay and skew   reported for each corner, and the register-level
                                  effect is judged by the setup and hold checks
 ===============================  ===========================================================

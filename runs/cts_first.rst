@@ -1,6 +1,6 @@
-========================================
+==============================================
 CTS 1: first tree on the 70,800-cell placement
-========================================
+==============================================
 
 The first tree was built on a copy of ``3_place.odb`` (70,814 instances,
 53.7% utilization, setup WNS -1.1 ps at SS) with BUFx4, BUFx8 and BUFx12

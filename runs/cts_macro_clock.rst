@@ -1,6 +1,6 @@
-==========================================
+=============================================
 CTS 2 and 3: clock feed of the register files
-==========================================
+=============================================
 
 The register files are taken off the clock net before the tree is built
 and joined to the register tree afterwards. Three ways of joining them

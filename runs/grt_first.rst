@@ -1,6 +1,6 @@
-========================================
+==========================================
 GRT 1: global route of the four-lane block
-========================================
+==========================================
 
 The block was routed globally from the tree stage's database (64,227
 instances, 60.4% utilization, setup +7.1 ps at SS) with the platform's
