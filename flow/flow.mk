@@ -75,6 +75,7 @@ synth: $(EBP_RESULTS)/1_2_yosys.v
 
 $(EBP_RESULTS)/1_2_yosys.v: $(PLATFORM_OUT).checked $(EBP_FLOW_DIR)/config.mk $(EBP_RTL) $(EBP_SDC)
 	rm -f $(EBP_RESULTS)/1_1_yosys_canonicalize.rtlil $(EBP_RESULTS)/1_2_yosys.v
+	@mkdir -p $(EBP_RESULTS) $(EBP_LOGS) $(EBP_REPORTS) $(EBP_OBJECTS)
 	/usr/bin/time -f "synth: %e s wall, %M kB" -o $(EBP_LOGS)/1_synth.time $(ORFS) $@
 	@cat $(EBP_LOGS)/1_synth.time
 
