@@ -18,13 +18,29 @@
     "rtl/ebp.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ebp_tb",
-    "files": ["tb/models/fakeregfile_128x64.v", "tb/models/fakeregfile_64x64.v", "tb/ebp_tb.sv"],
+    "files": [
+      "tb/models/fakeregfile_128x64.v",
+      "tb/models/fakeregfile_64x64.v",
+      "tb/ebp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/pool_vectors.hex"],
+    "data": [
+      "tests/cases/pool_vectors.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -36,14 +52,31 @@
       "+test=idletag",
       "+test=reset",
       "+test=single",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=special"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ebp_model.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ebp_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Accelerating Recommender Systems via Hardware scale-in"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ebp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Accelerating Recommender Systems via Hardware scale-in"
+    ]
+  }
 }

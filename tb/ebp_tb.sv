@@ -18,14 +18,16 @@ module ebp_tb;
   localparam int MAX_CYCLES    = 40000;
   localparam int STALL_LIMIT   = 4000;
   localparam int ERR_DEADLINE  = 4;
+  // Across two return ports the bench sees header order, not arbiter order,
+  // so completion order is checked only for bags three rows apart.
   localparam int ORDER_MARGIN  = 3 * ROW_CYCLES;
   localparam int LATENCY_BOUND = 17;
 
   localparam logic [63:0] SENTINEL = 64'hFFFF_FFFF_FFFF_FFFF;
 
-  typedef enum int {DATA_EXACT, DATA_GENERAL, DATA_SPECIAL, DATA_FILE} data_mode_t;
+  typedef enum int {DATA_EXACT, DATA_GENERAL, DATA_SPECIAL, DATA_CANCEL, DATA_FILE} data_mode_t;
   typedef enum int {RET_INORDER, RET_OLDEST, RET_RANDOM} return_mode_t;
-  typedef enum int {BAG_OPEN, BAG_COMPLETE, BAG_OUTPUT, BAG_ABANDONED} bag_state_t;
+  typedef enum int {BAG_OPEN, BAG_FINAL, BAG_OUTPUT, BAG_ABANDONED} bag_state_t;
   typedef enum int {ERR_RESET, ERR_LOW, ERR_RISING, ERR_HIGH} err_state_t;
 
   typedef struct packed {
@@ -147,7 +149,7 @@ module ebp_tb;
       return {sign, 8'(32'(exponent) + 112), fraction, 13'd0};
     if (fraction == 0)
       return {sign, 31'd0};
-    // Subnormal: fraction x 2^-24, normal in FP32
+    // Subnormal half, normal in FP32
     msb = 9;
     while (!fraction[msb])
       msb--;
@@ -315,8 +317,9 @@ module ebp_tb;
 
   function automatic logic [15:0] general_half(input logic [63:0] hash, input int low_exponent,
                                                input int exponent_span);
-    if (hash[2:0] == 0)
-      return {hash[3], 5'd0, (hash[13:4] == 0) ? 10'd1 : hash[13:4]};
+    // Subnormals with their leading one at any position
+    if (hash[1:0] == 0)
+      return {hash[3], 5'd0, 10'(11'({1'b1, hash[13:4]}) >> (1 + hash[35:32] % 10))};
     return {hash[3], 5'(low_exponent + int'(hash[31:16] % exponent_span)), hash[13:4]};
   endfunction
 
@@ -341,7 +344,7 @@ module ebp_tb;
     endcase
   endfunction
 
-  // Header of a row: scale in [15:0], bias in [31:16]
+  // Header beat with the scale in [15:0] and the bias in [31:16]
   function automatic logic [63:0] row_header(input int mode, input bit nonzero_bias, input logic [63:0] hash);
     logic [63:0] second;
     logic [15:0] scale;
@@ -392,10 +395,49 @@ module ebp_tb;
     return hash;
   endfunction
 
+  // Two rows at 16-byte aligned addresses A and A+8. The bias of row A cancels
+  // most of its products, row B adds values 1 to 15 octaves below, and every
+  // sum stays exact. The drain's bias addition then sees deep cancellation.
+  function automatic logic [63:0] cancel_beat(input logic [39:0] addr, input int beat);
+    logic [63:0] pair;
+    logic [63:0] hash;
+    logic [15:0] scale;
+    logic [15:0] bias;
+    logic [63:0] word;
+    int          octave;
+    int          fine;
+    int          centre;
+    int          offset;
+    pair   = mix64(data_salt ^ {28'd0, addr[39:4]} ^ 64'hC0DE_0000_0000_0000);
+    hash   = mix64(pair ^ {24'd0, addr} ^ (64'(beat) << 52));
+    octave = int'(pair[3:0] % 9) - 2;
+    fine   = octave - 1 - int'(pair[7:4] % 15);
+    centre = 4 + int'(pair[14:8] % 121);
+    if (beat == 0) begin
+      if (!addr[3]) begin
+        scale = fp16_scaled(pair[20], 1, octave);
+        bias  = fp16_scaled(!pair[20], centre, octave);
+      end else begin
+        scale = (fine >= -14) ? fp16_scaled(pair[21], 1, fine) : {pair[21], 5'd0, 10'(1 << (fine + 24))};
+        bias  = {pair[22], 15'd0};
+      end
+      return {32'd0, bias, scale};
+    end
+    if (addr[3])
+      return hash;
+    for (int j = 0; j < 8; j++) begin
+      offset = hash[8*j+2] ? 0 : int'(hash[8*j +: 2]) - (hash[8*j+3] ? 3 : 0);
+      word[8*j +: 8] = 8'(centre + offset);
+    end
+    return word;
+  endfunction
+
   // Beat k of the row at an address, shared by the fabric and the scoreboard
   function automatic logic [63:0] address_beat(input int mode, input bit nonzero_bias,
                                                input logic [39:0] addr, input int beat);
     logic [63:0] hash;
+    if (mode == DATA_CANCEL)
+      return cancel_beat(addr, beat);
     hash = mix64(data_salt ^ {24'd0, addr} ^ (64'(beat) << 52) ^ (64'(mode) << 60));
     if (beat == 0)
       return row_header(mode, nonzero_bias, hash);
@@ -408,36 +450,37 @@ module ebp_tb;
   // Test state
   // ==========================================================================
 
-  string test_name;
-  int    seed;
-  int    cycle;
-  bit    strict_order;
+  string       test_name;
+  int          seed;
+  bit          trace;
+  int          cycle;
+  bit          strict_order;
 
   // Knobs
-  int    idx_valid_pct;
-  int    req_ready_pct [2];
-  int    ret_gap_pct;
-  int    ret_start_pct;
-  int    latency_min;
-  int    latency_max;
-  int    pool_ready_pct;
-  int    pool_stall_until;
-  bit    pool_force_low;
-  bit    fabric_hold;
-  bit    seq_pause;
-  bit    reset_junk;
-  int    ret_mode;
-  int    data_mode;
-  bit    nonzero_bias;
+  int          idx_valid_pct;
+  int          req_ready_pct [2];
+  int          ret_gap_pct;
+  int          ret_start_pct;
+  int          latency_min;
+  int          latency_max;
+  int          pool_ready_pct;
+  int          pool_stall_until;
+  bit          pool_force_low;
+  bit          fabric_hold;
+  bit          seq_pause;
+  bit          reset_junk;
+  int          ret_mode;
+  int          data_mode;
+  bit          nonzero_bias;
 
   // Reset control
-  int    reset_hold;
-  bit    rst_history [3];
-  bit    post_mode;
-  int    epoch;
-  int    release_cycle;
-  int    reset_count;
-  bit    force_present;
+  int          reset_hold;
+  bit          rst_history [3];
+  bit          post_mode;
+  int          epoch;
+  int          release_cycle;
+  int          reset_count;
+  bit          force_present;
 
   // Shadow descriptors
   logic [39:0] desc_base   [16];
@@ -455,10 +498,11 @@ module ebp_tb;
   int          bag_state     [MAX_BAGS];
   int          bag_epoch     [MAX_BAGS];
   int          bag_final     [MAX_BAGS];
+  int          bag_last_beat [MAX_BAGS];
+  int          bag_beats     [MAX_BAGS][8];
   int          bag_file_exp  [MAX_BAGS];
   logic [31:0] bag_acc       [MAX_BAGS][64];
   logic [31:0] bag_bias      [MAX_BAGS];
-  logic [15:0] bag_expect    [MAX_BAGS][64];
   int          done_list     [$];
   int          sample_offset;
 
@@ -485,13 +529,11 @@ module ebp_tb;
   bit          req_hold       [2];
   logic [45:0] req_hold_value [2];
   bit          tag_busy       [64];
-  int          tag_rec        [64];
   int          tag_last_header[64];
   int          tags_in_flight;
   int          open_bags;
   int          max_tags_in_flight;
   int          max_open_bags;
-  int          requests_accepted;
 
   // Fabric
   pending_t    pending_rows [$];
@@ -504,7 +546,6 @@ module ebp_tb;
   logic [63:0] ret_word    [2];
   int          header_cycles [$];
   int          idle_headers;
-  int          last_idle_header;
   int          rows_returned;
 
   // Pooled output
@@ -551,8 +592,10 @@ module ebp_tb;
 
   function automatic logic [127:0] expected_beat(input int bag, input int beat);
     logic [127:0] value;
+    if (bag_file_exp[bag] >= 0)
+      return {vector_words[bag_file_exp[bag] + 2*beat + 1], vector_words[bag_file_exp[bag] + 2*beat]};
     for (int i = 0; i < 8; i++)
-      value[16*i +: 16] = bag_expect[bag][8*beat + i];
+      value[16*i +: 16] = bf16_round(fp32_add(bag_acc[bag][8*beat + i], bag_bias[bag]));
     return value;
   endfunction
 
@@ -604,8 +647,13 @@ module ebp_tb;
     bag_state[bag]     = BAG_OPEN;
     bag_epoch[bag]     = epoch + int'(post_mode);
     bag_final[bag]     = 0;
+    bag_last_beat[bag] = 0;
     bag_file_exp[bag]  = -1;
     bag_bias[bag]      = '0;
+    for (int e = 0; e < 64; e++)
+      bag_acc[bag][e] = '0;
+    for (int k = 0; k < 8; k++)
+      bag_beats[bag][k] = 0;
     return bag;
   endfunction
 
@@ -640,9 +688,9 @@ module ebp_tb;
     endcase
   endfunction
 
-  function automatic int push_bag(input int table_id, input int rows);
+  function automatic int push_bag(input int table_id, input int rows, input int sample = -1);
     int bag;
-    bag = new_bag(table_id, rows, -1);
+    bag = new_bag(table_id, rows, sample);
     for (int r = 0; r < rows; r++)
       push_index(bag, random_row(), r == rows - 1, -1);
     return bag;
@@ -693,7 +741,7 @@ module ebp_tb;
     open_bags      = 0;
     epoch          = epoch + 1;
     for (int b = 0; b < bag_count; b++)
-      if (bag_epoch[b] < epoch && (bag_state[b] == BAG_OPEN || bag_state[b] == BAG_COMPLETE))
+      if (bag_epoch[b] < epoch && (bag_state[b] == BAG_OPEN || bag_state[b] == BAG_FINAL))
         bag_state[b] = BAG_ABANDONED;
     done_list.delete();
     pool_beat = 0;
@@ -709,47 +757,49 @@ module ebp_tb;
   // Scoreboard
   // ==========================================================================
 
-  function automatic void complete_bag(input int bag);
+  // Bench reference against the vector file once every row is in
+  function automatic void check_reference(input int bag);
     logic [15:0] reference;
     logic [63:0] word;
-    for (int e = 0; e < 64; e++)
-      bag_expect[bag][e] = bf16_round(fp32_add(bag_acc[bag][e], bag_bias[bag]));
-    if (bag_file_exp[bag] >= 0) begin
-      for (int e = 0; e < 64; e++) begin
-        word      = vector_words[bag_file_exp[bag] + 2 * (e / 8) + (e % 8) / 4];
-        reference = bag_expect[bag][e];
-        bag_expect[bag][e] = word[16 * (e % 4) +: 16];
-        if (reference != bag_expect[bag][e])
-          fail($sformatf("bench reference and vector file differ: file bag %0d element %0d, file %04h, bench %04h",
-                         bag_file_exp[bag], e, bag_expect[bag][e], reference));
-      end
-      reference_checked = reference_checked + 1;
+    for (int e = 0; e < 64; e++) begin
+      word      = vector_words[bag_file_exp[bag] + 2 * (e / 8) + (e % 8) / 4];
+      reference = bf16_round(fp32_add(bag_acc[bag][e], bag_bias[bag]));
+      if (reference != word[16 * (e % 4) +: 16])
+        fail($sformatf("bench reference and vector file differ: expected words at %0d, element %0d, file %04h, bench %04h",
+                       bag_file_exp[bag], e, word[16 * (e % 4) +: 16], reference));
     end
-    bag_state[bag] = BAG_COMPLETE;
-    done_list.push_back(bag);
+    reference_checked = reference_checked + 1;
   endfunction
 
-  function automatic void fold_row(input int rec);
+  // Sums start from +0.0 and follow return order, one beat at a time
+  function automatic void fold_beat(input int rec, input int beat);
     int          bag;
-    bit          first;
     logic [63:0] header;
     logic [63:0] word;
-    logic [31:0] product;
     bag    = rec_bag[rec];
-    first  = (bag_returned[bag] == 0);
     header = record_beat(rec, rec_addr[rec], 0);
-    for (int k = 1; k <= 8; k++) begin
-      word = record_beat(rec, rec_addr[rec], k);
-      for (int j = 0; j < 8; j++) begin
-        product = fp32_product(word[8*j +: 8], header[15:0]);
-        bag_acc[bag][8*(k-1) + j] = fp32_add(first ? 32'd0 : bag_acc[bag][8*(k-1) + j], product);
+    if (beat == 0) begin
+      bag_bias[bag]    = fp32_add(bag_bias[bag], fp16_to_fp32(header[31:16]));
+      bag_headers[bag] = bag_headers[bag] + 1;
+      if (bag_headers[bag] == bag_rows[bag]) begin
+        open_bags      = open_bags - 1;
+        bag_state[bag] = BAG_FINAL;
+        bag_final[bag] = cycle;
+        done_list.push_back(bag);
       end
+      return;
     end
-    bag_bias[bag]     = fp32_add(first ? 32'd0 : bag_bias[bag], fp16_to_fp32(header[31:16]));
-    bag_returned[bag] = bag_returned[bag] + 1;
-    bag_final[bag]    = cycle;
-    if (bag_returned[bag] == bag_rows[bag])
-      complete_bag(bag);
+    word = record_beat(rec, rec_addr[rec], beat);
+    for (int j = 0; j < 8; j++)
+      bag_acc[bag][8*(beat-1) + j] = fp32_add(bag_acc[bag][8*(beat-1) + j],
+                                              fp32_product(word[8*j +: 8], header[15:0]));
+    bag_beats[bag][beat-1] = bag_beats[bag][beat-1] + 1;
+    if (beat == 8) begin
+      bag_returned[bag]  = bag_returned[bag] + 1;
+      bag_last_beat[bag] = cycle;
+      if (bag_returned[bag] == bag_rows[bag] && bag_file_exp[bag] >= 0)
+        check_reference(bag);
+    end
   endfunction
 
   function automatic int find_bag(input logic [15:0] sample, input logic [3:0] table_id);
@@ -766,8 +816,8 @@ module ebp_tb;
       for (int b = 0; b < bag_count; b++)
         if (bag_state[b] == BAG_OPEN && bag_epoch[b] == epoch &&
             bag_sample[b] == int'(sample) && bag_table[b] == int'(table_id))
-          fail($sformatf("vector of sample %04h table %0d left before its bag's final row returned (%0d of %0d rows)",
-                         sample, table_id, bag_returned[b], bag_rows[b]));
+          fail($sformatf("vector of sample %04h table %0d left before its bag's final header returned (%0d rows, %0d requested, %0d headers and %0d rows returned)",
+                         sample, table_id, bag_rows[b], bag_requested[b], bag_headers[b], bag_returned[b]));
       fail($sformatf("unexpected vector of sample %04h table %0d", sample, table_id));
     end
     bag = done_list[position];
@@ -789,8 +839,9 @@ module ebp_tb;
       pool_bag        = find_bag(pool_sample, pool_table);
       pool_vec_sample = pool_sample;
       pool_vec_table  = pool_table;
-      latency         = cycle - bag_final[pool_bag];
-      if (pool_low_cycle < bag_final[pool_bag] && last_vector_end != cycle - 1) begin
+      latency         = cycle - bag_last_beat[pool_bag];
+      if (bag_returned[pool_bag] == bag_rows[pool_bag] && pool_low_cycle < bag_last_beat[pool_bag] &&
+          last_vector_end != cycle - 1) begin
         latency_samples = latency_samples + 1;
         if (latency > max_latency)
           max_latency = latency;
@@ -801,6 +852,9 @@ module ebp_tb;
     end
     if (pool_last != (pool_beat == 7))
       fail($sformatf("pool_last is %0b on beat %0d of sample %04h", pool_last, pool_beat, pool_vec_sample));
+    if (bag_beats[pool_bag][pool_beat] != bag_rows[pool_bag])
+      fail($sformatf("pooled beat %0d of sample %04h left before data beat %0d of every row returned",
+                     pool_beat, pool_vec_sample, pool_beat + 1));
     expected = expected_beat(pool_bag, pool_beat);
     if (pool_data != expected) begin
       for (int i = 0; i < 8; i++)
@@ -835,7 +889,6 @@ module ebp_tb;
     if (tag_busy[tag])
       fail($sformatf("request on port %0d reuses tag %0d while it is in flight", port, tag));
     tag_busy[tag]  = 1;
-    tag_rec[tag]   = rec;
     tags_in_flight = tags_in_flight + 1;
     if (tags_in_flight > max_tags_in_flight)
       max_tags_in_flight = tags_in_flight;
@@ -848,7 +901,6 @@ module ebp_tb;
       if (open_bags > max_open_bags)
         max_open_bags = open_bags;
     end
-    requests_accepted = requests_accepted + 1;
     entry.idle     = 0;
     entry.tag      = tag;
     entry.addr     = addr;
@@ -876,6 +928,8 @@ module ebp_tb;
     if (!pool_ready)
       pool_low_cycle = cycle;
     if (pool_valid && pool_ready) begin
+      if (trace)
+        $display("%0d pool sample %04h table %0d last %0b data %032h", cycle, pool_sample, pool_table, pool_last, pool_data);
       last_progress = cycle;
       pool_accept();
     end
@@ -898,6 +952,8 @@ module ebp_tb;
     else
       req1_ready = req_ready_q[port];
     if (valid && req_ready_q[port]) begin
+      if (trace)
+        $display("%0d req%0d addr %010h tag %0d", cycle, port, addr, tag);
       last_progress = cycle;
       request_accept(port, addr, tag);
     end
@@ -941,36 +997,36 @@ module ebp_tb;
 
   function automatic void beat_transferred(input int port);
     pending_t row;
-    int       bag;
     row = ret_row[port];
+    if (trace)
+      $display("%0d ret%0d beat %0d tag %0d data %016h%s", cycle, port, ret_beat[port], row.tag, ret_word[port],
+               row.idle ? " idle" : $sformatf(" sample %04h", 16'(bag_sample[rec_bag[row.rec]])));
     ret_present[port] = 0;
     last_progress     = cycle;
     if (ret_beat[port] == 0) begin
       if (row.idle) begin
         idle_headers     = idle_headers + 1;
-        last_idle_header = cycle;
+        if (err_state == ERR_LOW || err_state == ERR_RESET) begin
+          err_state    = ERR_RISING;
+          err_deadline = MAX_CYCLES;
+        end
       end else begin
         tag_busy[row.tag]        = 0;
         tag_last_header[row.tag] = cycle;
         tags_in_flight           = tags_in_flight - 1;
-        bag = rec_bag[row.rec];
-        bag_headers[bag] = bag_headers[bag] + 1;
-        if (bag_headers[bag] == bag_rows[bag])
-          open_bags = open_bags - 1;
         header_cycles.push_back(cycle);
       end
     end
+    if (!row.idle)
+      fold_beat(row.rec, ret_beat[port]);
     ret_beat[port] = ret_beat[port] + 1;
     if (ret_beat[port] == 9) begin
       ret_busy[port] = 0;
       if (row.idle) begin
-        if (err_state == ERR_LOW || err_state == ERR_RESET) begin
-          err_state    = ERR_RISING;
+        if (err_state == ERR_RISING && err_deadline > cycle + ERR_DEADLINE)
           err_deadline = cycle + ERR_DEADLINE;
-        end
       end else begin
         rows_returned = rows_returned + 1;
-        fold_row(row.rec);
       end
     end
   endfunction
@@ -1011,6 +1067,8 @@ module ebp_tb;
     idx_data  = seq_present ? seq_word : random64();
     idx_low_streak = idx_ready ? 0 : idx_low_streak + 1;
     if (seq_present && idx_ready) begin
+      if (trace)
+        $display("%0d idx %016h", cycle, seq_word);
       seq_present      = 0;
       records_accepted = records_accepted + 1;
       last_progress    = cycle;
@@ -1097,6 +1155,7 @@ module ebp_tb;
       fail($sformatf("watchdog: no transfer on any port for %0d cycles", STALL_LIMIT));
   endfunction
 
+  // The models sample and drive on the falling edge, away from the block's gated clocks
   always @(negedge clk)
     tick();
 
@@ -1112,7 +1171,7 @@ module ebp_tb;
     int count;
     count = 0;
     for (int b = 0; b < bag_count; b++)
-      if (bag_epoch[b] == epoch && (bag_state[b] == BAG_OPEN || bag_state[b] == BAG_COMPLETE))
+      if (bag_epoch[b] == epoch && (bag_state[b] == BAG_OPEN || bag_state[b] == BAG_FINAL))
         count = count + 1;
     return count;
   endfunction
@@ -1153,7 +1212,9 @@ module ebp_tb;
     end
   endtask
 
-  // A tag that the block has surely released
+  // A tag counts as in flight from the cycle it is loaded into a request
+  // register, before the bench sees it. Rows with an idle tag are therefore
+  // sent only when every record has been requested, on a tag free for 40 cycles.
   function automatic int quiet_tag();
     int start;
     start = $urandom_range(63);
@@ -1297,7 +1358,7 @@ module ebp_tb;
     data_mode        = DATA_EXACT;
     configure_all(1);
     rows = 0;
-    while (rows < 440) begin
+    while (rows < 3400 / ROW_CYCLES + 60) begin
       kind = $urandom_range(9);
       case (kind)
         0, 1, 2, 3: begin
@@ -1341,7 +1402,7 @@ module ebp_tb;
       end
     join_none
 
-    while (bags < 90) begin
+    while (bags < 30 + 540 / ROW_CYCLES) begin
       if ($urandom_range(7) == 0)
         random_config($urandom_range(15));
       bag  = push_bag($urandom_range(15), random_length());
@@ -1391,20 +1452,29 @@ module ebp_tb;
     wait_cycles(600);
     completed = 0;
     for (int b = 0; b < bag_count; b++)
-      if (bag_state[b] == BAG_COMPLETE)
+      if (bag_state[b] == BAG_FINAL)
         completed = completed + 1;
+
+    // Three waiting vectors leave within 26 cycles only from a 24-beat FIFO
     pool_force_low = 0;
     pool_ready_pct = 100;
-    burst = 0;
-    @(negedge clk);
-    while (pool_valid && burst < 64) begin
-      burst = burst + 1;
-      @(negedge clk);
-    end
+    burst = 8 * vectors_out + pool_beat;
+    wait_cycles(26);
+    burst = 8 * vectors_out + pool_beat - burst;
     if (completed >= 3 && burst < 24)
-      fail($sformatf("only %0d pooled beats waiting after a long pool_ready stall", burst));
-    $display("full: %0d bags complete at the end of the stall, burst of %0d beats", completed, burst);
+      fail($sformatf("only %0d pooled beats in the first 26 cycles after a long pool_ready stall", burst));
+    $display("full: %0d bags complete at the end of the stall, %0d beats in the next 26 cycles", completed, burst);
     set_random_knobs();
+    wait_drained(20000);
+
+    // One bag of 64 rows, all outstanding when its bag end is issued
+    req_ready_pct[0] = 100;
+    req_ready_pct[1] = 100;
+    fabric_hold      = 1;
+    bag = push_bag($urandom_range(15), 64);
+    wait_in_flight(64, 1, 1500);
+    wait_cycles(20);
+    fabric_hold = 0;
     wait_drained(20000);
   endtask
 
@@ -1458,10 +1528,42 @@ module ebp_tb;
           bag = push_bag(table_id, 1 + $urandom_range(3));
         end
         default: begin
-          // Unconfigured table: base 0, stride 0, port 0
+          // Table never configured, every row at address 0 on port 0
           bag = push_bag(14 + $urandom_range(1), 1 + $urandom_range(4));
         end
       endcase
+    end
+
+    // Slow issue with fast returns, so issues and headers of one bag meet
+    wait_drained(20000);
+    idx_valid_pct    = 25;
+    req_ready_pct[0] = 100;
+    req_ready_pct[1] = 100;
+    ret_start_pct    = 100;
+    ret_gap_pct      = 0;
+    pool_ready_pct   = 100;
+    latency_min      = 1;
+    latency_max      = 3;
+    for (int i = 0; i < 10; i++)
+      bag = push_bag($urandom_range(3), 6 + $urandom_range(6));
+    wait_drained(20000);
+
+    // Rows of a bag all return before its bag end is sent
+    set_random_knobs();
+    latency_min = 1;
+    latency_max = 10;
+    for (int i = 0; i < 6; i++) begin
+      rows  = 2 + $urandom_range(4);
+      split = 1 + $urandom_range(rows - 2);
+      bag   = new_bag($urandom_range(3), rows, -1);
+      for (int r = 0; r < split; r++)
+        push_index(bag, random_row(), 0, -1);
+      wait_requested(3000);
+      while (bag_returned[bag] < split)
+        @(negedge clk);
+      wait_cycles(20);
+      for (int r = split; r < rows; r++)
+        push_index(bag, random_row(), r == rows - 1, -1);
     end
     wait_drained(20000);
   endtask
@@ -1531,7 +1633,7 @@ module ebp_tb;
     while (!(ret_busy[0] && ret_beat[0] > 2) && !(ret_busy[1] && ret_beat[1] > 2))
       @(negedge clk);
 
-    // Reset with junk at every input; descriptors read as unconfigured behind it
+    // Reset with junk at every input, then tables read as unconfigured
     reset_prepare();
     fabric_hold = 1;
     for (int t = 0; t < 4; t++)
@@ -1647,8 +1749,25 @@ module ebp_tb;
     latency_max = 30;
     data_mode   = DATA_SPECIAL;
     configure_all(0);
-    for (int i = 0; i < 70; i++)
-      bag = push_bag($urandom_range(15), 1 + $urandom_range(7));
+    // Every fourth bag repeats the sample and table of the one before
+    for (int i = 0; i < 60; i++) begin
+      if (i % 4 == 3)
+        bag = push_bag(bag_table[bag], 1 + $urandom_range(7), bag_sample[bag]);
+      else
+        bag = push_bag($urandom_range(15), 1 + $urandom_range(7));
+    end
+
+    // Bias sums that cancel the product sums
+    data_mode = DATA_CANCEL;
+    push_config(15, $urandom_range(1), 16'd8, 40'(random64()) & ~40'hF);
+    for (int i = 0; i < 40; i++) begin
+      logic [31:0] pair;
+      pair = 32'($urandom_range(2**20)) << 1;
+      bag  = new_bag(15, (i % 3 == 0) ? 1 : 2, -1);
+      push_index(bag, pair, i % 3 == 0, -1);
+      if (i % 3 != 0)
+        push_index(bag, pair + 1, 1, -1);
+    end
     wait_drained(20000);
   endtask
 
@@ -1673,9 +1792,9 @@ module ebp_tb;
         fail($sformatf("bag of sample %04h never left", 16'(bag_sample[b])));
 
     if (test_name == "workload") begin
-      window_start = 40;
-      window_end   = header_cycles.size() - 60;
-      if (window_end - window_start < 200)
+      window_start = 30;
+      window_end   = header_cycles.size() - 40;
+      if (window_end - window_start < 150)
         fail("workload window too short");
       span = header_cycles[window_end] - header_cycles[window_start];
       hundredths = (span * 100 + (window_end - window_start) / 2) / (window_end - window_start);
@@ -1723,6 +1842,7 @@ module ebp_tb;
     seed      = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
     void'($urandom(seed));
     data_salt     = random64();
     sample_offset = $urandom_range(65535);
@@ -1759,9 +1879,7 @@ module ebp_tb;
     open_bags          = 0;
     max_tags_in_flight = 0;
     max_open_bags      = 0;
-    requests_accepted  = 0;
     idle_headers       = 0;
-    last_idle_header   = 0;
     rows_returned      = 0;
     pool_hold          = 0;
     pool_hold_value    = '0;
@@ -1792,7 +1910,6 @@ module ebp_tb;
     end
     for (int t = 0; t < 64; t++) begin
       tag_busy[t]        = 0;
-      tag_rec[t]         = 0;
       tag_last_header[t] = -1000;
     end
     clear_descriptors();
