@@ -4,12 +4,13 @@
 
 include flow/flow.mk
 include flow/backend.mk
+include tests/checks.mk
 
 SIGNOFF ?= signoff
 CONFIG  := signoff/ebp.toml
 SO_OUT  := build/signoff
 
-.PHONY: test ci model-test vectors unit bench mutants early signoff
+.PHONY: test ci model-test vectors unit bench mutants early signoff signoff-run
 
 # ---------------------------------------------------------------- tests
 
@@ -37,3 +38,15 @@ test: ci
 
 ci:
 	bash tests/ci_checks.sh
+
+# ---------------------------------------------------------------- sign-off
+
+# The whole sign-off: every stage to the GDS, the command with every check,
+# then the project's own checks. It takes hours and runs outside CI.
+signoff: layout
+	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory check-floorplan clock-report CHECK_ODB=$(EBP_FINAL)/ebp_final.odb
+
+signoff-run:
+	$(SIGNOFF) run $(CONFIG) --out $(SO_OUT)/ebp

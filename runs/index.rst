@@ -1,0 +1,43 @@
+==========================
+Mazaruni-EBP run records
+==========================
+
+1. Runs
+=======
+
+Each run that decided something has a record in this folder. The table gives
+the stage each run reached and its figures, at SS in mode ``func`` for setup
+and at FF for hold, with the commit of the scripts and RTL that made it. Cell
+area counts standard cells without the 1,638.6 um2 of macros. A dash marks a
+figure that the stage does not produce.
+
+=====================  ======  ==================  =========  =========  ==========  =========  =====  ==========  =========  =======
+Record                 LANES   Stage reached       Setup WNS  Setup TNS  Hold WNS    Overflow   DRC    Cell area   Instances  Commit
+=====================  ======  ==================  =========  =========  ==========  =========  =====  ==========  =========  =======
+Synthesis 1            8       placement           -1.1 ps    -1.4 ps    -7.5 ps     --         --     9,633.8     70,814     --     
+Placement 1            4       placement           +16.2 ps   0          -7.9 ps     --         --     7,519.0     53,488     1a3ab41
+CTS 1 (trial)          8       clock tree          -22.3 ps   -105 ps    +2.7 ps     --         --     10,984      --         --     
+CTS 1                  4       clock tree          +7.1 ps    0          +10.8 ps    --         --     8,491.6     64,227     c11da1b
+GRT 1                  4       global route        +4.7 ps    0          +14.8 ps    0          --     8,518.5     64,588     c11da1b
+=====================  ======  ==================  =========  =========  ==========  =========  =====  ==========  =========  =======
+
+Hold before the clock tree is measured with ideal clocks and is not repaired
+there, so a negative figure at placement is expected. The placement and tree
+runs of LANES = 8 were trials that decided the lane count and the macro clock
+connection. They were made from working files before those files were first
+committed, so they name no commit, and their databases were not kept.
+
+2. Records
+==========
+
+The records are listed in the order the runs were made.
+
+======================================  ==================================================================
+Record                                  Subject
+======================================  ==================================================================
+``synthesis_lanes.rst``                 first synthesis at 8 lanes, and the choice of 4
+``placement_first.rst``                 first placement at 4 lanes, bands and closest paths
+``cts_first.rst``                       first clock tree, balancing against the clock gates
+``cts_macro_clock.rst``                 register-file clock pins on the register tree
+``grt_first.rst``                       first global route at 4 lanes
+======================================  ==================================================================

@@ -1,0 +1,93 @@
+# Mazaruni-EBP (`ebp`)
+
+Mazaruni-EBP is the embedding-bag gather and pooling tile of a recommendation
+inference accelerator. It takes index records from the sequencer, reads int8
+embedding rows over two memory request and return port pairs, dequantizes
+each row with its FP16 scale, sums the rows of a bag in FP32, adds the bag's
+bias sum and sends the pooled 64-element vector east in BF16. The block is one
+flat level on ASAP7 with one clock of 943 ps (1.06 GHz), about 50,000 placed
+cells and six register-file macros.
+
+![Placed layout, 195.64 um x 88.83 um](runs/place.png)
+
+The picture shows the placed block (run record Placement 1): the index queue
+and the tag table on the west side, the four pooling macros in two columns
+facing the lane channel in the middle, and the drain with its output FIFO in
+the east band.
+
+## Status
+
+The block is **not signed off**. The flow runs from the RTL through placement
+in CI and through clock tree and global route by `make layout`; detailed
+route, the final database, the GDS and the first whole `signoff run` are the
+next work. The table gives each target against the latest measured result.
+
+| Target | Specification | Measured | Run record | Commit |
+|---|---|---|---|---|
+| Setup at SS, func, placed | WNS no worse than -47 ps | +16.2 ps, TNS 0 | Placement 1 | 1a3ab41 |
+| Setup at SS, after clock tree | WNS >= 0 | +7.1 ps, TNS 0 | CTS 1 | c11da1b |
+| Hold at FF, after clock tree | WNS >= 0 | +10.8 ps | CTS 1 | c11da1b |
+| Global route | no overflow | 0 overflow, +4.7 ps setup at SS, +14.8 ps hold at FF | GRT 1 | c11da1b |
+| Throughput | 64/LANES + 1 cycles a row | 17 cycles a row at LANES = 4 | bench `+test=workload` | bb5cf6f |
+| Latency, last row beat in to first pooled beat out | at most 17 cycles | 4 cycles | bench `+test=workload` | bb5cf6f |
+| Placed cells | about 50,000 | 53,488 placed; 64,588 after the tree (9,359 hold buffers) | Placement 1, GRT 1 | c11da1b |
+| Starting utilization | 54% | 54.0% (core 16,769 um2) | Placement 1 | 1a3ab41 |
+| Outline | about 2.2:1, west to east | 195.64 um x 88.83 um, 2.20 | Placement 1 | 1a3ab41 |
+| SLVT share | at most 32% of cells | 0% (SLVT is not in the Vt list) | Placement 1 | 1a3ab41 |
+| Signal layers | M2 to M7, M8 and M9 for power | set in the flow; not yet checked on a routed database | | |
+| Static IR drop | at most 3% per rail | not yet measured | | |
+| Estimated against extracted delay | within 10% for 90% of the worst 500 paths | not yet measured | | |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 10 of 10 runs; coverage pass; mutants pass | `signoff run --only design,bench,coverage,mutants` | bb5cf6f |
+
+## Tools
+
+The project needs the machine's EDA installation: Yosys with `read_slang`,
+OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform,
+Verilator, Icarus Verilog, KLayout and the installed `signoff` command, which
+is the project's sign-off. Only `SIGNOFF PASS` from `signoff run
+signoff/ebp.toml` signs the block off. The project's own scripts cover only
+what that command does not measure: the scan shift simulation through every
+chain, a four-state simulation after reset, the SLVT share, the core
+utilization and floorplan rules, clock insertion delay and skew, and the layer
+RC fit with its path correlation.
+
+## Test command
+
+```
+make ci
+```
+
+It runs the reference model's self-test, the arithmetic unit tests, the
+testbench with coverage of mutants (`signoff run --only lock,design,bench,mutants`),
+the flow through placement (every stage fails on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply),
+the floorplan and scan check on the placed database, and `signoff run --early`
+on it. It ends with a line `ci: N passed, N failed`. `.ci/run` installs what
+it needs and calls it.
+
+## Layout of the repository
+
+| Path | Contents |
+|---|---|
+| `rtl/` | the RTL, one module per file; `ebp_pkg.sv` sets `LANES` |
+| `tb/` | the top-level testbench and the register-file models |
+| `model/` | the bit-exact reference model and the vector generator |
+| `tests/` | unit tests, own checks, vectors written by the model (`tests/cases/`) |
+| `constraints/` | SDC by mode: `ebp_func.sdc`, `ebp_shift.sdc` (ps, fF) |
+| `flow/` | platform set-up and its check, synthesis settings, the Tcl stages, floorplan checks |
+| `signoff/` | sign-off configuration, the specification's limits, open items (`pending`) |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | run records and the layout picture |
+
+## Main targets
+
+| Target | Result |
+|---|---|
+| `make synth` | ORFS synthesis into `build/ebp/results/1_2_yosys.v` |
+| `make place` | floorplan, grid, scan swap and stitch, placement: `3_place.odb` |
+| `make layout` | clock tree, global and detailed route, fill, final database and GDS |
+| `make bench`, `make mutants` | `signoff run` of the bench, with mutants |
+| `make early` | `signoff run --early` on the placed database |
+
+`build/` holds every result and is not committed; `make` rebuilds it from the
+committed files.
