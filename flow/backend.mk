@@ -24,7 +24,7 @@ $(EBP_OBJECTS)/backend_vars.tcl: $(EBP_OBJECTS)/flow_vars.tcl $(EBP_FLOW_DIR)/co
 
 cts: $(EBP_RESULTS)/4_cts.odb
 
-$(EBP_RESULTS)/4_cts.odb: $(EBP_RESULTS)/3_place.odb $(EBP_BACKEND) $(EBP_FLOW_DIR)/scripts/cts.tcl
+$(EBP_RESULTS)/4_cts.odb: $(EBP_RESULTS)/3_place.odb $(EBP_BACKEND) $(EBP_FLOW_DIR)/scripts/cts.tcl $(EBP_FLOW_DIR)/scripts/scan.tcl
 	$(call run_stage,4_cts,cts.tcl)
 
 # ---------------------------------------------------------------- routing

@@ -1,9 +1,10 @@
 # ============================================================================
-# cts.tcl : clock tree, post-tree timing repair at SS and FF
+# cts.tcl : clock tree, scan chains by leaf, repair at SS and FF
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 read_libraries
 read_db [file join $::results_dir 3_place.odb]
@@ -139,6 +140,24 @@ read_constraints
 backend_layers
 estimate_parasitics -placement
 
+# ---------------------------------------------------------------- scan chains by clock leaf
+
+# Chains stitched by location join flops on leaves up to 100 ps apart at
+# SS, and hold repair then buffered most scan links, so they are stitched
+# again leaf by leaf. Five in six links between leaves that part four or
+# more tree levels up needed a hold buffer, which is why a level costs as
+# much as 20 um of detour. The list is renamed into place with the
+# database, so that a failed stage leaves the list of 3_place.
+set scan_window       40
+set scan_level_weight 20
+set scan_skew_weight  2
+
+set chain_file [file join $::results_dir scan_chains.txt]
+lassign [stitch_scan_chains_by_leaf $chain_file.new $scan_window $scan_level_weight $scan_skew_weight] \
+  scan_flops scan_leaves scan_leaf_changes
+puts "cts: $scan_flops scan flops on $scan_leaves clock leaves, $scan_leaf_changes links between leaves"
+estimate_parasitics -placement
+
 report_stage_timing "after the tree, before repair"
 
 # ---------------------------------------------------------------- timing repair
@@ -167,7 +186,8 @@ source [file join [file dirname [info script]] .. checks clock_report.tcl]
 set clock_figures [clock_arrival_report [file join $::reports_dir 4_cts_clock.rpt]]
 
 write_summary 4_cts [concat [timing_figures] [utilization_figures] $clock_figures \
-  [list clock_buffers [count_clock_buffers] hold_buffers [count_instances_like hold*]]]
+  [list clock_buffers [count_clock_buffers] hold_buffers [count_instances_like hold*] \
+        scan_clock_leaves $scan_leaves scan_leaf_changes $scan_leaf_changes]]
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
   -format full_clock_expanded > [file join $::reports_dir 4_cts_setup.rpt]
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} \
@@ -177,3 +197,4 @@ report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} \
 
 check_grid
 close_stage 4_cts
+file rename -force $chain_file.new $chain_file

@@ -7,12 +7,20 @@ import sys
 
 import pya
 
+
+# klayout exits with 0 on sys.exit() with a message, so failures print and
+# exit with a number.
+def fail(message):
+    sys.stderr.write("picture: %s\n" % message)
+    sys.exit(1)
+
+
 # def, vars and out come from klayout's -rd options
 def_file = globals().get("def")
 vars_file = globals().get("vars")
 out_file = globals().get("out")
 if not def_file or not vars_file or not out_file:
-    sys.exit("picture: def, vars and out are required")
+    fail("def, vars and out are required")
 
 settings = {}
 with open(vars_file) as handle:
@@ -60,7 +68,7 @@ layers = {
 canvas.shapes(layers["die"]).insert(pya.Box(*die))
 unknown = sorted({master for name, master, x, y, orient in placed if master not in sizes})
 if not placed or unknown:
-    sys.exit(f"picture: {len(placed)} placed instances, masters without a LEF size: {unknown[:5]}")
+    fail(f"{len(placed)} placed instances, masters without a LEF size: {unknown[:5]}")
 for name, master, x, y, orient in placed:
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):

@@ -1,5 +1,5 @@
 # ============================================================================
-# scan.tcl : scan flop swap and chain stitching by location
+# scan.tcl : scan flop swap, chain stitching by location and clock leaf
 # ============================================================================
 
 # Every DFFHQN becomes the SDFH of the same drive and flavour. SE goes to
@@ -52,33 +52,200 @@ proc swap_scan_flops {} {
   return $swapped
 }
 
-# Chains by location. The flops are cut into equal horizontal strips, chain
-# i taking strip i from the north, and each strip is ordered west to east.
-# SDFH has only QN, so every stage inverts.
-proc stitch_scan_chains {chain_file} {
-  set block [ord::get_db_block]
-  set chains $::plan(scan_chains)
-
+# Scan flops with the centre of each, in dbu
+proc scan_flop_centres {} {
   set flops {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  set count [llength $flops]
-  if {$count < $chains} {
-    error "scan: $count flops for $chains chains"
+  if {[llength $flops] < $::plan(scan_chains)} {
+    error "scan: [llength $flops] flops for $::plan(scan_chains) chains"
   }
-  set flops [lsort -integer -decreasing -index 2 $flops]
+  return $flops
+}
 
-  set handle [open $chain_file w]
-  puts $handle "# chain scan_in scan_out length (flops follow, scan_in side first; each stage inverts)"
+# Chains by location. The flops are cut into equal horizontal strips, chain
+# i taking strip i from the north, and each strip is ordered west to east.
+proc stitch_scan_chains {chain_file} {
+  set chains $::plan(scan_chains)
+  set flops [lsort -integer -decreasing -index 2 [scan_flop_centres]]
+  set count [llength $flops]
+
+  set members {}
   set start 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set end [expr {($chain + 1) * $count / $chains}]
     set strip [lsort -integer -increasing -index 1 [lrange $flops $start [expr {$end - 1}]]]
+    lappend members [lmap entry $strip {lindex $entry 0}]
+    set start $end
+  }
+
+  connect_scan_chains $members $chain_file
+  remove_dead_ties
+  return $count
+}
+
+# Chains by clock leaf, once the tree is built and timed. A link between
+# two leaves needs hold buffers when the capturing flop is clocked later,
+# and it also loses the derate on the clock path below the last common
+# buffer of the two leaves. The flops of a leaf stay together, and the
+# leaves are cut into equal horizontal strips by centre, north first, so
+# that a leaf on a strip boundary is split between two chains. Along each
+# strip the next leaf is the cheapest of those within window um east of
+# the westmost one left. Its cost is its distance in um, level_weight um
+# for each tree level below the common buffer and skew_weight um for each
+# ps by which it is clocked later than the last leaf.
+proc stitch_scan_chains_by_leaf {chain_file window level_weight skew_weight} {
+  set chains $::plan(scan_chains)
+  set flops [scan_flop_centres]
+  set count [llength $flops]
+
+  set leaves {}
+  foreach entry $flops {
+    set net [[[lindex $entry 0] findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      error "scan: [[lindex $entry 0] getName] has no clock net"
+    }
+    dict lappend leaves $net $entry
+  }
+
+  # Late arrival at SS, early arrival at FF and the clock nets above each
+  # leaf, nearest first
+  set arrivals {}
+  set ancestors {}
+  dict for {net entries} $leaves {
+    set pin [get_pins "[[lindex $entries 0 0] getName]/CLK"]
+    dict set arrivals $net [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    dict set ancestors $net [clock_net_ancestors $net]
+  }
+
+  # Leaves north to south, flops of a leaf north to south
+  set ordered {}
+  foreach leaf [lsort -real -decreasing -index 2 [leaf_centres $leaves]] {
+    lappend ordered {*}[lsort -integer -decreasing -index 2 [dict get $leaves [lindex $leaf 0]]]
+  }
+
+  set window [dbu $window]
+  set level_weight [dbu $level_weight]
+  set skew_weight [expr {double([dbu $skew_weight])}]
+  set members {}
+  set changes 0
+  set start 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set end [expr {($chain + 1) * $count / $chains}]
+    set pieces {}
+    foreach entry [lrange $ordered $start [expr {$end - 1}]] {
+      dict lappend pieces [[[lindex $entry 0] findITerm CLK] getNet] $entry
+    }
     set start $end
 
+    set left [lsort -real -increasing -index 1 [leaf_centres $pieces]]
+    set chain_flops {}
+    set last ""
+    while {[llength $left]} {
+      set limit [expr {[lindex $left 0 1] + $window}]
+      set best 0
+      set best_cost ""
+      for {set index 0} {$last ne "" && $index < [llength $left] && [lindex $left $index 1] <= $limit} {incr index} {
+        lassign [lindex $left $index] net x y
+        lassign $last last_net last_x last_y
+        lassign [dict get $arrivals $net] late early
+        lassign [dict get $arrivals $last_net] last_late last_early
+        set later [expr {max(0.0, $late - $last_late, $early - $last_early)}]
+        set last_ancestors [dict get $ancestors $last_net]
+        set levels 0
+        foreach above [dict get $ancestors $net] {
+          if {$above in $last_ancestors} break
+          incr levels
+        }
+        set cost [expr {abs($x - $last_x) + abs($y - $last_y) + $level_weight * $levels + $skew_weight * $later}]
+        if {$best_cost eq "" || $cost < $best_cost} {
+          set best $index
+          set best_cost $cost
+        }
+      }
+      set last [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend chain_flops {*}[serpentine [dict get $pieces [lindex $last 0]]]
+    }
+    lappend members $chain_flops
+    incr changes [expr {[dict size $pieces] - 1}]
+  }
+
+  connect_scan_chains $members $chain_file
+  return [list $count [dict size $leaves] $changes]
+}
+
+# A clock net and the nets above it through buffers, inverters and clock
+# gates, up to the net of the clock port
+proc clock_net_ancestors {net} {
+  set found [list $net]
+  while {[llength $found] < 64} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set input "NULL"
+    foreach term {A CLK} {
+      set iterm [$driver findITerm $term]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+        break
+      }
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+    lappend found $net
+  }
+  return $found
+}
+
+# Centre of each group of flops, as {key x y} in dbu
+proc leaf_centres {groups} {
+  set centres {}
+  dict for {key entries} $groups {
+    set x 0.0
+    set y 0.0
+    foreach entry $entries {
+      set x [expr {$x + [lindex $entry 1]}]
+      set y [expr {$y + [lindex $entry 2]}]
+    }
+    set size [llength $entries]
+    lappend centres [list $key [expr {$x / $size}] [expr {$y / $size}]]
+  }
+  return $centres
+}
+
+# Columns from west to east, as many as the square root of the count,
+# taken north to south and south to north in turn
+proc serpentine {entries} {
+  set entries [lsort -integer -increasing -index 1 $entries]
+  set size [expr {int(ceil(sqrt([llength $entries])))}]
+  set path {}
+  set down 1
+  for {set first 0} {$first < [llength $entries]} {incr first $size} {
+    set column [lrange $entries $first [expr {$first + $size - 1}]]
+    set column [lsort -integer -index 2 [expr {$down ? "-decreasing" : "-increasing"}] $column]
+    lappend path {*}[lmap entry $column {lindex $entry 0}]
+    set down [expr {!$down}]
+  }
+  return $path
+}
+
+# Stitches chain i from scan_in[i] through its flops in order to
+# scan_out[i], and lists the chains in chain_file. SDFH has only QN, so
+# every stage inverts.
+proc connect_scan_chains {members chain_file} {
+  set block [ord::get_db_block]
+  set handle [open $chain_file w]
+  puts $handle "# chain scan_in scan_out length (flops follow, scan_in side first; each stage inverts)"
+  set chain 0
+  foreach flops $members {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
@@ -90,9 +257,8 @@ proc stitch_scan_chains {chain_file} {
       $scan_in connect $previous
     }
 
-    puts $handle "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $strip]"
-    foreach entry $strip {
-      set flop [lindex $entry 0]
+    puts $handle "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $flops]"
+    foreach flop $flops {
       set si [$flop findITerm SI]
       $si disconnect
       $si connect $previous
@@ -100,10 +266,9 @@ proc stitch_scan_chains {chain_file} {
       puts $handle "  [$flop getName]"
     }
     reconnect_scan_out $scan_out $previous
+    incr chain
   }
   close $handle
-  remove_dead_ties
-  return $count
 }
 
 # The RTL drives scan_out low, through a port buffer or straight from a tie
