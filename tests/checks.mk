@@ -1,0 +1,68 @@
+# ============================================================================
+# checks.mk : project checks beyond the sign-off command
+# ============================================================================
+
+CHECKS_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_OUT     := $(CHECKS_ROOT)/build/checks
+CHECKS_RESULTS := $(CHECKS_ROOT)/build/ebp/results
+CHECKS_VARS    := $(CHECKS_ROOT)/build/ebp/objects/flow_vars.tcl
+CHECKS_THREADS := 4
+
+FLOW_HOME  ?= /opt/orfs/flow
+OPENROAD   ?= openroad
+PYTHON_EXE ?= python3
+
+# Latest database of the flow, placement onwards
+CHECK_DB ?= $(lastword $(wildcard $(addprefix $(CHECKS_RESULTS)/,3_place.odb 4_cts.odb 5_2_route.odb 6_final.odb)))
+
+CHECKS_OPENROAD = timeout 900 $(OPENROAD) -exit -no_init -no_splash -threads $(CHECKS_THREADS)
+
+.PHONY: checks fourstate scan-shift vt-share rc-fit
+
+checks: fourstate scan-shift vt-share rc-fit
+
+# ---------------------------------------------------------------- simulation
+
+fourstate:
+	bash $(CHECKS_ROOT)/tests/fourstate/run.sh
+
+# SCAN_ODB and SCAN_CHAINS choose another database and chain list.
+scan-shift:
+	bash $(CHECKS_ROOT)/tests/scan/run.sh
+
+# ---------------------------------------------------------------- cells
+
+vt-share:
+	@test -n "$(CHECK_DB)" || { echo "FAIL  database     none under $(CHECKS_RESULTS)"; echo "VT SHARE FAIL"; exit 1; }
+	cd $(CHECKS_ROOT) && CHECK_ODB=$(CHECK_DB) $(CHECKS_OPENROAD) flow/checks/vt_share.tcl
+
+# ---------------------------------------------------------------- layer RC
+
+RC_FIT_ODB   ?= $(CHECKS_RESULTS)/5_2_route.odb
+RC_FIT_OUT   := $(CHECKS_OUT)/rc_fit
+RC_FIT_TCL   ?= $(CHECKS_ROOT)/flow/setup/layer_rc_fit.tcl
+RC_FIT_TABLE ?= $(CHECKS_ROOT)/runs/rc_fit.rst
+
+RC_FIT_ENV = FLOW_VARS=$(CHECKS_VARS) CHECK_ODB=$(RC_FIT_ODB) RC_FIT_OUT=$(RC_FIT_OUT) \
+             RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+             SDC_FILE=$(CHECKS_ROOT)/constraints/ebp_func.sdc LAYER_RC_FIT=$(RC_FIT_TCL)
+
+# The table is written also when the correlation misses its target.
+rc-fit: $(CHECKS_VARS)
+	@test -f $(RC_FIT_ODB) || { echo "FAIL  database     $(RC_FIT_ODB) missing"; echo "RC FIT FAIL"; exit 1; }
+	rm -rf $(RC_FIT_OUT) && mkdir -p $(RC_FIT_OUT)
+	cd $(CHECKS_ROOT) && $(RC_FIT_ENV) RC_FIT_STEP=extract $(CHECKS_OPENROAD) flow/checks/rc_fit.tcl > $(RC_FIT_OUT)/extract.log 2>&1 || \
+	  { tail -n 20 $(RC_FIT_OUT)/extract.log; echo "RC FIT FAIL"; exit 1; }
+	cd $(CHECKS_ROOT) && $(PYTHON_EXE) flow/setup/fit_layer_rc.py fit \
+	  --platform $(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  --lengths $(RC_FIT_OUT)/net_lengths.csv --spef $(RC_FIT_OUT)/extracted.spef \
+	  --database $(RC_FIT_ODB) --tcl $(RC_FIT_TCL) --summary $(RC_FIT_OUT)/fit.json
+	cd $(CHECKS_ROOT) && $(RC_FIT_ENV) RC_FIT_STEP=estimate $(CHECKS_OPENROAD) flow/checks/rc_fit.tcl > $(RC_FIT_OUT)/estimate.log 2>&1 || \
+	  { tail -n 20 $(RC_FIT_OUT)/estimate.log; echo "RC FIT FAIL"; exit 1; }
+	@grep -E '^(PASS|FAIL| {6})' $(RC_FIT_OUT)/estimate.log
+	cd $(CHECKS_ROOT) && $(RC_FIT_ENV) RC_FIT_STEP=compare $(CHECKS_OPENROAD) flow/checks/rc_fit.tcl > $(RC_FIT_OUT)/compare.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(PASS|FAIL|RC FIT| {6})' $(RC_FIT_OUT)/compare.log || tail -n 20 $(RC_FIT_OUT)/compare.log; \
+	  test -f $(RC_FIT_OUT)/correlation.csv && cd $(CHECKS_ROOT) && $(PYTHON_EXE) flow/setup/fit_layer_rc.py table \
+	    --summary $(RC_FIT_OUT)/fit.json --correlation $(RC_FIT_OUT)/correlation.csv --out $(RC_FIT_TABLE); \
+	  exit $$status
