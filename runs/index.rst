@@ -40,4 +40,6 @@ Record                                  Subject
 ``cts_first.rst``                       first clock tree, balancing against the clock gates
 ``cts_macro_clock.rst``                 register-file clock pins on the register tree
 ``grt_first.rst``                       first global route at 4 lanes
+``cts_restitch.rst``                    scan chains stitched again by clock leaf after the tree
+``mutants.rst``                         the four surviving mutants and why no input reaches them
 ======================================  ==================================================================
