@@ -573,7 +573,7 @@ module ebp_tb;
   int          reference_checked;
 
   // ==========================================================================
-  // Failure and helpers
+  // Failure reporting
   // ==========================================================================
 
   function automatic void fail(input string message);
@@ -1160,7 +1160,7 @@ module ebp_tb;
     tick();
 
   // ==========================================================================
-  // Program helpers
+  // Program steps
   // ==========================================================================
 
   task automatic wait_cycles(input int count);
