@@ -19,6 +19,8 @@ Placement 1            4       placement           +16.2 ps   0          -7.9 ps
 CTS 1 (trial)          8       clock tree          -22.3 ps   -105 ps    +2.7 ps     --         --     10,984      --         --     
 CTS 1                  4       clock tree          +7.1 ps    0          +10.8 ps    --         --     8,491.6     64,227     c11da1b
 GRT 1                  4       global route        +4.7 ps    0          +14.8 ps    0          --     8,518.5     64,588     c11da1b
+CTS 4 (re-stitch)      4       clock tree          +7.3 ps    0          +13.9 ps    --         --     7,995.5     56,918     9b334f1
+GRT 2                  4       global route        +4.3 ps    0          +15.0 ps    0          --     8,028.3     57,348     9b334f1
 =====================  ======  ==================  =========  =========  ==========  =========  =====  ==========  =========  =======
 
 Hold before the clock tree is measured with ideal clocks and is not repaired

@@ -25,12 +25,12 @@ next work. The table gives each target against the latest measured result.
 | Target | Specification | Measured | Run record | Commit |
 |---|---|---|---|---|
 | Setup at SS, func, placed | WNS no worse than -47 ps | +16.2 ps, TNS 0 | Placement 1 | 1a3ab41 |
-| Setup at SS, after clock tree | WNS >= 0 | +7.1 ps, TNS 0 | CTS 1 | c11da1b |
-| Hold at FF, after clock tree | WNS >= 0 | +10.8 ps | CTS 1 | c11da1b |
-| Global route | no overflow | 0 overflow, +4.7 ps setup at SS, +14.8 ps hold at FF | GRT 1 | c11da1b |
+| Setup at SS, after clock tree | WNS >= 0 | +7.3 ps, TNS 0 | CTS 4 | 9b334f1 |
+| Hold at FF, after clock tree | WNS >= 0 | +13.9 ps | CTS 4 | 9b334f1 |
+| Global route | no overflow | 0 overflow, +4.3 ps setup at SS, +15.0 ps hold at FF | GRT 2 | 9b334f1 |
 | Throughput | 64/LANES + 1 cycles a row | 17 cycles a row at LANES = 4 | bench `+test=workload` | bb5cf6f |
 | Latency, last row beat in to first pooled beat out | at most 17 cycles | 4 cycles | bench `+test=workload` | bb5cf6f |
-| Placed cells | about 50,000 | 53,488 placed; 64,588 after the tree (9,359 hold buffers) | Placement 1, GRT 1 | c11da1b |
+| Placed cells | about 50,000 | 53,488 placed; 57,348 after global route (624 hold buffers) | Placement 1, GRT 2 | 9b334f1 |
 | Starting utilization | 54% | 54.0% (core 16,769 um2) | Placement 1 | 1a3ab41 |
 | Outline | about 2.2:1, west to east | 195.64 um x 88.83 um, 2.20 | Placement 1 | 1a3ab41 |
 | SLVT share | at most 32% of cells | 0% (SLVT is not in the Vt list) | Placement 1 | 1a3ab41 |
