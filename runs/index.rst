@@ -9,19 +9,21 @@ Each run that decided something has a record in this folder. The table gives
 the stage each run reached and its figures, at SS in mode ``func`` for setup
 and at FF for hold, with the commit of the scripts and RTL that made it. Cell
 area counts standard cells without the 1,638.6 um2 of macros. A dash marks a
-figure that the stage does not produce.
+figure that the stage does not produce. The DRC figure of a stopped detailed
+route is the router's count after its first pass.
 
-=====================  ======  ==================  =========  =========  ==========  =========  =====  ==========  =========  =======
-Record                 LANES   Stage reached       Setup WNS  Setup TNS  Hold WNS    Overflow   DRC    Cell area   Instances  Commit
-=====================  ======  ==================  =========  =========  ==========  =========  =====  ==========  =========  =======
-Synthesis 1            8       placement           -1.1 ps    -1.4 ps    -7.5 ps     --         --     9,633.8     70,814     --     
-Placement 1            4       placement           +16.2 ps   0          -7.9 ps     --         --     7,519.0     53,488     1a3ab41
-CTS 1 (trial)          8       clock tree          -22.3 ps   -105 ps    +2.7 ps     --         --     10,984      --         --     
-CTS 1                  4       clock tree          +7.1 ps    0          +10.8 ps    --         --     8,491.6     64,227     c11da1b
-GRT 1                  4       global route        +4.7 ps    0          +14.8 ps    0          --     8,518.5     64,588     c11da1b
-CTS 4 (re-stitch)      4       clock tree          +7.3 ps    0          +13.9 ps    --         --     7,995.5     56,918     9b334f1
-GRT 2                  4       global route        +4.3 ps    0          +15.0 ps    0          --     8,028.3     57,348     9b334f1
-=====================  ======  ==================  =========  =========  ==========  =========  =====  ==========  =========  =======
+===================  =======  ================  ===========  ===========  ==========  ==========  ========  ===========  ===========  =========
+Record               LANES    Stage reached     Setup WNS    Setup TNS    Hold WNS    Overflow    DRC       Cell area    Instances    Commit
+===================  =======  ================  ===========  ===========  ==========  ==========  ========  ===========  ===========  =========
+Synthesis 1          8        placement         -1.1 ps      -1.4 ps      -7.5 ps     --          --        9,633.8      70,814       --
+Placement 1          4        placement         +16.2 ps     0            -7.9 ps     --          --        7,519.0      53,488       1a3ab41
+CTS 1 (trial)        8        clock tree        -22.3 ps     -105 ps      +2.7 ps     --          --        10,984       --           --
+CTS 1                4        clock tree        +7.1 ps      0            +10.8 ps    --          --        8,491.6      64,227       c11da1b
+GRT 1                4        global route      +4.7 ps      0            +14.8 ps    0           --        8,518.5      64,588       c11da1b
+CTS 4 (re-stitch)    4        clock tree        +7.3 ps      0            +13.9 ps    --          --        7,995.5      56,918       9b334f1
+GRT 2                4        global route      +4.3 ps      0            +15.0 ps    0           --        8,028.3      57,348       9b334f1
+DRT 1 (stopped)      4        detailed route    --           --           --          --          16,452    --           57,348       9b334f1
+===================  =======  ================  ===========  ===========  ==========  ==========  ========  ===========  ===========  =========
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
 there, so a negative figure at placement is expected. The placement and tree
@@ -44,4 +46,5 @@ Record                                  Subject
 ``grt_first.rst``                       first global route at 4 lanes
 ``cts_restitch.rst``                    scan chains stitched again by clock leaf after the tree
 ``mutants.rst``                         the four surviving mutants and why no input reaches them
+``drt_first.rst``                       first detailed route, 16,452 violations on M2 and M3, stopped
 ======================================  ==================================================================
