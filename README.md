@@ -18,9 +18,12 @@ the east band.
 ## Status
 
 The block is **not signed off**. The flow runs from the RTL through placement
-in CI and through clock tree and global route by `make layout`; detailed
-route, the final database, the GDS and the first whole `signoff run` are the
-next work. The table gives each target against the latest measured result.
+in CI and through clock tree and global route by `make layout`. The first
+detailed route (run record DRT 1) ended its first pass with 16,452
+violations, nearly all on M2 and M3, because global routing left the upper
+layers almost empty; it was not completed. The final database, the GDS and
+the first whole `signoff run` are therefore not made yet. The table gives each
+target against the latest measured result.
 
 | Target | Specification | Measured | Run record | Commit |
 |---|---|---|---|---|
