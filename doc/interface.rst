@@ -239,12 +239,14 @@ Bag slots                   all 16 free, no bag open
 Output FIFO                 empty, 24 entries free
 ``err_tag``                 0
 Ready and valid outputs     0 until the end of reset (section 10)
+``pool_last``               0
 Data outputs                not reset, undefined until their first valid beat
 ==========================  ==================================================
 
 The data outputs are ``req0_addr``, ``req0_tag``, ``req1_addr``, ``req1_tag``,
-``pool_data``, ``pool_sample``, ``pool_table`` and ``pool_last``. They are
-meaningful only while the valid of their interface is high.
+``pool_data``, ``pool_sample`` and ``pool_table``. They are meaningful only
+while the valid of their interface is high. ``pool_last`` is reset so that the
+framing bit is never unknown at the port.
 
 10. Reset at the ports
 ======================

@@ -325,9 +325,9 @@ Reset empties the index queue and the skid buffers, frees every tag and slot,
 clears the 16 descriptors, the error flag and the output FIFO, restores the
 24 output credits, and holds every ready and valid output low. Datapath
 registers are not reset and are never used before they are written. The data
-outputs (``pool_data``, ``pool_sample``, ``pool_table``, ``pool_last``,
-``req0_addr``, ``req0_tag``, ``req1_addr``, ``req1_tag``) are not reset
-either, while every ready and valid output and ``err_tag`` are. Macro contents
+outputs (``pool_data``, ``pool_sample``, ``pool_table``, ``req0_addr``,
+``req0_tag``, ``req1_addr``, ``req1_tag``) are not reset either, while every
+ready and valid output, ``pool_last`` and ``err_tag`` are. Macro contents
 are not cleared (section 3).
 
 The ready and valid output flip-flops (``idx_ready``, ``req0_valid``,

@@ -289,8 +289,15 @@ module ebp_drain
       pool_data   <= fifo_word[fifo_read_index];
       pool_sample <= identity_sample[identity_read_index];
       pool_table  <= identity_table[identity_read_index];
-      pool_last   <= (output_beat == 3'd7);
     end
+  end
+
+  // The vector framing bit is reset, so that it is never unknown at the port.
+  always_ff @(posedge clk) begin
+    if (reset)
+      pool_last <= 1'b0;
+    else if (output_load)
+      pool_last <= (output_beat == 3'd7);
   end
 
   // ==========================================================================

@@ -9,9 +9,9 @@ The global-routed database of GRT 2 (57,348 instances, 57.6% utilization,
 setup +4.3 ps at SS, no overflow, layer adjustment 0.25 on M2 to M7) went
 into the detailed router with eight threads (``make layout``, started from
 commit bb5cf6f, tree stage as in 9b334f1). The first pass took 38 minutes
-and ended with 16,452 violations. The first repair pass had not finished
-after another 35 minutes when this record was written, and the run was not
-waited for. No routed database was written, so no final database, GDS or whole sign-off
+and ended with 16,452 violations. The first repair pass took another 45
+minutes and left 2,080 violations. The run was not waited for beyond the
+start of the second repair pass. No routed database was written, so no final database, GDS or whole sign-off
 run exists yet.
 
 2. What the router reported

@@ -62,7 +62,7 @@ module ebp_fourstate_tb;
   always #(PERIOD / 2) clk = ~clk;
 
   // ==========================================================================
-  // Stimulus helpers
+  // Record encoding and random numbers
   // ==========================================================================
 
   logic [31:0] lfsr = 32'h1d872b41;
@@ -89,7 +89,6 @@ module ebp_fourstate_tb;
   // ==========================================================================
 
   logic [63:0] records [$];
-  int          bags_sent = 0;
 
   task automatic build_stream(input int first_sample);
     for (int t = 0; t < 4; t++)
