@@ -40,7 +40,7 @@ target against the latest measured result.
 | Signal layers | M2 to M7, M8 and M9 for power | set in the flow; not yet checked on a routed database | | |
 | Static IR drop | at most 3% per rail | not yet measured | | |
 | Estimated against extracted delay | within 10% for 90% of the worst 500 paths | not yet measured | | |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 10 of 10 runs; coverage pass; mutants pass | `signoff run --only design,bench,coverage,mutants` | bb5cf6f |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 10 of 10 runs; coverage pass; mutants 27 of 30 and 19 of 20 | `signoff run --only design,bench,coverage,mutants` | dff10bc |
 
 ## Tools
 
