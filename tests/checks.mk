@@ -13,7 +13,7 @@ OPENROAD   ?= openroad
 PYTHON_EXE ?= python3
 
 # Latest database of the flow, placement onwards
-CHECK_DB ?= $(lastword $(wildcard $(addprefix $(CHECKS_RESULTS)/,3_place.odb 4_cts.odb 5_2_route.odb 6_final.odb)))
+CHECK_DB ?= $(lastword $(wildcard $(addprefix $(CHECKS_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb 6_final.odb)))
 
 CHECKS_OPENROAD = timeout 900 $(OPENROAD) -exit -no_init -no_splash -threads $(CHECKS_THREADS)
 

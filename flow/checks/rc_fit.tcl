@@ -40,7 +40,7 @@ if {$step eq "extract"} {
   # so that the fit can leave them out.
   set layers {}
   foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
+    if {[$layer getType] eq "ROUTING" && [regexp {^M\d+$} [$layer getName]]} {
       lappend layers [$layer getName]
     }
   }

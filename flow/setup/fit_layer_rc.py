@@ -346,7 +346,9 @@ def table(args):
         *paragraph(f"The {len(rows)} worst setup paths at SS (one per endpoint) were found with "
                    f"global-route estimates and the fitted layer RC, and timed again on the extracted "
                    f"SPEF. {within} of them ({100.0 * within / len(rows):.1f} %) have an estimated data "
-                   f"arrival within 10 % of the extracted one, against the specification's 90 %. "
+                   f"arrival within 10 % of the extracted one, against the specification's 90 %, "
+                   f"and the estimate is {sum(differences) / len(differences):+.1f} % off on average. "
+                   f"The data arrival includes the launch clock's arrival. "
                    f"{found} paths were found among the worst extracted paths to their endpoint, and "
                    f"the rest were timed through every pin of the estimated path. The table gives the "
                    f"largest differences."),
@@ -363,7 +365,9 @@ def table(args):
 
 
 def paragraph(text):
-    return textwrap.wrap(text, width=78)
+    # A number and its unit stay on one line.
+    lines = textwrap.wrap(text.replace(" %", "\0%").replace(" um", "\0um"), width=78, break_on_hyphens=False)
+    return [line.replace("\0", " ") for line in lines]
 
 
 def rst_table(header, body):
