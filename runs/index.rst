@@ -9,8 +9,8 @@ Each run that decided something has a record in this folder. The table gives
 the stage each run reached and its figures, at SS in mode ``func`` for setup
 and at FF for hold, with the commit of the scripts and RTL that made it. Cell
 area counts standard cells without the 1,638.6 um2 of macros. A dash marks a
-figure that the stage does not produce. The DRC figure of a stopped detailed
-route is the router's count after its first pass.
+figure that the stage does not produce. Detailed-route timing is from the
+OpenRCX extraction of the routed database.
 
 ===================  =======  ================  ===========  ===========  ==========  ==========  ========  ===========  ===========  =========
 Record               LANES    Stage reached     Setup WNS    Setup TNS    Hold WNS    Overflow    DRC       Cell area    Instances    Commit
@@ -22,7 +22,7 @@ CTS 1                4        clock tree        +7.1 ps      0            +10.8 
 GRT 1                4        global route      +4.7 ps      0            +14.8 ps    0           --        8,518.5      64,588       c11da1b
 CTS 4 (re-stitch)    4        clock tree        +7.3 ps      0            +13.9 ps    --          --        7,995.5      56,918       9b334f1
 GRT 2                4        global route      +4.3 ps      0            +15.0 ps    0           --        8,028.3      57,348       9b334f1
-DRT 1 (stopped)      4        detailed route    --           --           --          --          16,452    --           57,348       9b334f1
+DRT 1                4        detailed route    +20.2 ps     0            +4.9 ps     --          0         --           57,348       9b334f1
 ===================  =======  ================  ===========  ===========  ==========  ==========  ========  ===========  ===========  =========
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
@@ -46,5 +46,6 @@ Record                                  Subject
 ``grt_first.rst``                       first global route at 4 lanes
 ``cts_restitch.rst``                    scan chains stitched again by clock leaf after the tree
 ``mutants.rst``                         the four surviving mutants and why no input reaches them
-``drt_first.rst``                       first detailed route, 16,452 violations on M2 and M3, stopped
+``drt_first.rst``                       first detailed route, clean after four repair passes
+``rc_fit.rst``                          layer RC fitted to extraction, 500-path correlation (generated)
 ======================================  ==================================================================

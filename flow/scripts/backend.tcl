@@ -161,20 +161,6 @@ proc check_legal_placement {} {
   }
 }
 
-# ---------------------------------------------------------------- reports
-
-proc total_wire_length {} {
-  set length 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      incr length [$wire getLength]
-    }
-  }
-  return [format %.0f [microns $length]]
-}
-
 # Parasitics from OpenRCX, read for each corner: one read leaves the fast
 # corner's hold a few picoseconds off.
 proc extract_and_annotate {spef} {

@@ -52,7 +52,7 @@ source [file join [file dirname [info script]] .. checks clock_report.tcl]
 set clock_figures [clock_arrival_report [file join $::reports_dir 5_2_route_clock.rpt]]
 
 write_summary 5_2_route [concat [timing_figures] [utilization_figures] $clock_figures \
-  [list route_violations $violations antenna_violations $antenna_violations wire_length_um [total_wire_length]]]
+  [list route_violations $violations antenna_violations $antenna_violations]]
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \
   -format full_clock_expanded > [file join $::reports_dir 5_2_route_setup.rpt]
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} \

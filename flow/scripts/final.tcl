@@ -79,7 +79,7 @@ set clock_figures [clock_arrival_report [file join $::reports_dir 6_final_clock.
 
 write_summary 6_final [concat [timing_figures] [utilization_figures] $clock_figures \
   [list drc_markers $markers antenna_violations $antenna_violations \
-        fill_cells [count_masters_of $::backend(FILL_CELLS)] wire_length_um [total_wire_length]] \
+        fill_cells [count_masters_of $::backend(FILL_CELLS)]] \
   $ir_figures]
 report_checks -path_delay max -group_path_count 50 -fields {slew cap fanout} \
   -format full_clock_expanded > [file join $::reports_dir 6_final_setup.rpt]

@@ -18,12 +18,12 @@ the east band.
 ## Status
 
 The block is **not signed off**. The flow runs from the RTL through placement
-in CI and through clock tree and global route by `make layout`. The first
-detailed route (run record DRT 1) ended its first pass with 16,452
-violations, nearly all on M2 and M3, because global routing left the upper
-layers almost empty; it was not completed. The final database, the GDS and
-the first whole `signoff run` are therefore not made yet. The table gives each
-target against the latest measured result.
+in CI, and `make layout` has taken it through detailed route: the router
+converged to no violation, and the extracted database meets setup and hold at
+both corners (run record DRT 1). The route stage then stopped in its summary
+line on a script fault, since fixed but not run again, so the final stage
+(fill, final database, GDS) and the first whole `signoff run` are not made
+yet. The table gives each target against the latest measured result.
 
 | Target | Specification | Measured | Run record | Commit |
 |---|---|---|---|---|
@@ -31,15 +31,16 @@ target against the latest measured result.
 | Setup at SS, after clock tree | WNS >= 0 | +7.3 ps, TNS 0 | CTS 4 | 9b334f1 |
 | Hold at FF, after clock tree | WNS >= 0 | +13.9 ps | CTS 4 | 9b334f1 |
 | Global route | no overflow | 0 overflow, +4.3 ps setup at SS, +15.0 ps hold at FF | GRT 2 | 9b334f1 |
+| Detailed route, extracted | no violation, setup and hold met | 0 router violations, +20.2 ps setup at SS, +4.9 ps hold at FF | DRT 1 | 9b334f1 |
 | Throughput | 64/LANES + 1 cycles a row | 17 cycles a row at LANES = 4 | bench `+test=workload` | bb5cf6f |
 | Latency, last row beat in to first pooled beat out | at most 17 cycles | 4 cycles | bench `+test=workload` | bb5cf6f |
 | Placed cells | about 50,000 | 53,488 placed; 57,348 after global route (624 hold buffers) | Placement 1, GRT 2 | 9b334f1 |
 | Starting utilization | 54% | 54.0% (core 16,769 um2) | Placement 1 | 1a3ab41 |
 | Outline | about 2.2:1, west to east | 195.64 um x 88.83 um, 2.20 | Placement 1 | 1a3ab41 |
 | SLVT share | at most 32% of cells | 0% (SLVT is not in the Vt list) | Placement 1 | 1a3ab41 |
-| Signal layers | M2 to M7, M8 and M9 for power | set in the flow; not yet checked on a routed database | | |
+| Signal layers | M2 to M7, M8 and M9 for power | routed on M2 to M7 (0.11 mm on M7, none above); not yet judged by sign-off | DRT 1 | 9b334f1 |
 | Static IR drop | at most 3% per rail | not yet measured | | |
-| Estimated against extracted delay | within 10% for 90% of the worst 500 paths | not yet measured | | |
+| Estimated against extracted delay | within 10% for 90% of the worst 500 paths | 500 of 500 (100%) with the fitted layer RC; 99.6% with the platform's | Layer RC fit (`runs/rc_fit.rst`) | 398d769 |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 10 of 10 runs; coverage pass; mutants 27 of 30 and 19 of 20 | `signoff run --only design,bench,coverage,mutants` | dff10bc |
 
 ## Tools
