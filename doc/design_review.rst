@@ -8,10 +8,13 @@ Mazaruni-EBP design review
 The architecture was reviewed against the requirements before design work, by
 reviewers who had no part in it. They worked concrete cases through it and
 recomputed its budgets, and reported only faults they could show with a
-failing case. Every fault was fixed in the specification. The table lists each
-finding with its failing case, severity, fix and the test or run that covers
-it. Bench runs are named by their plusargs, and runs of the flow by their run
-record. Checks without a recorded run yet are marked as planned.
+failing case. Every fault was fixed in the specification. Findings DR-12 to
+DR-14 were found later by reading the architecture after the RTL was written.
+DR-12 was fixed in the RTL, and the documents were brought up to date for all
+three. The table lists each finding with its failing case, severity, fix and
+the test or run that covers it. Bench runs are named by their plusargs, and
+runs of the flow by their run record. Checks without a recorded run yet are
+marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +152,42 @@ record. Checks without a recorded run yet are marked as planned.
      - Synthesis 1 (``runs/synthesis_lanes.rst``) at both lane counts,
        Placement 1 (``runs/placement_first.rst``). The cells added by the
        clock tree stage are not yet recorded against the line.
+   * - DR-12
+     - A tag was freed when its row's header was looked up, so it could be
+       issued again while the eight data beats of that row were still owed. A
+       fabric that keeps its entry for a tag until the row's last beat then
+       saw a request for a live tag, and a 65th row could be put in flight.
+     - high
+     - The tag stays allocated until the return arbiter takes the row's
+       eighth data beat, and the tag table is still read at the header. A
+       released tag reaches a request port no earlier than the seventh cycle
+       after the ninth beat transfers (interface specification,
+       section 11.2).
+     - ``+test=tagreuse``, planned
+   * - DR-13
+     - A reset asserted between the beats of a pooled vector cuts the vector.
+       An interaction engine that is not reset with the tile and keeps the
+       partial vector joins it to the first vector after reset, which starts
+       again at beat 0.
+     - medium
+     - The interface specification (section 10) and the design specification
+       (section 5.2) state that the tile stops sending the vector, holds
+       ``pool_valid`` low in reset and starts the next vector at beat 0. The
+       integration notes (section 3) require the receiver to be reset with
+       the tile or to drop a vector without ``pool_last``.
+     - ``+test=poolreset`` with a receiver model that follows the rule and is
+       not reset with the tile, planned
+   * - DR-14
+     - The arbiter keeps one return port from a row's header to its ninth
+       beat, and the other port's ready falls once its two-entry skid buffer
+       is full. A fabric that feeds both ports from one shared response queue
+       deadlocks when row A on port 0 waits behind row B on port 1, whose
+       beats wait for ``ret1_ready``, which waits for the last beat of A.
+     - high
+     - Once a header has transferred, the fabric delivers the rest of that row
+       independently of the other return port, even while that port is
+       stalled indefinitely (interface specification, section 5, and
+       integration notes, section 4). The deadlock argument of the design
+       specification (section 2.4) includes the dependency between the
+       return ports.
+     - ``+test=portstall``, planned

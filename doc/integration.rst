@@ -47,19 +47,38 @@ shift starts with such a reset.
 4. Fabric obligations
 =====================
 
-The tile relies on the fabric for the rules below. They are needed for the
-tag reuse described in the interface specification, section 11.2.
+The tile relies on the fabric for the rules below. Rules 1 to 4 are needed for
+the tag reuse described in the interface specification, section 11.2, and
+rules 5 and 7 for freedom from deadlock.
 
 1. The fabric returns exactly one row for each request that transfers, on
    either return port.
 2. A row is nine beats on one return port, header first, with the request's
    tag on every beat. Rows on one port are not interleaved.
 3. The header of a row transfers after its request has transferred.
-4. No row carries a tag that has no outstanding request. There are no
-   duplicate, retried or stale rows.
+4. No row carries a tag that has no outstanding request. A request is
+   outstanding from its transfer until the ninth beat of its row transfers.
+   There are no duplicate, retried or stale rows.
 5. Every row is eventually returned, in any order and after any delay.
 6. The fabric may hold valid low between beats of a row and may hold a
    request port's ready low for any time.
+7. Once the header of a row has transferred, the fabric delivers the rest of
+   that row independently of the other return port, even while that port's
+   ready stays low indefinitely. A single response queue shared by both
+   ports, in which a row for one port can wait behind beats for the other,
+   does not meet this rule.
+
+The tile keeps a tag allocated until its row's ninth beat has been taken, so
+the fabric may hold its entry for a tag until that beat transfers. The
+earliest cycle in which the tag can be requested again is given in the
+interface specification, section 11.2. At most 64 rows are outstanding at
+once, counting rows whose header has returned and whose data beats are still
+owed.
+
+Rule 7 is needed because the return arbiter keeps one port from a row's
+header to its ninth beat, while the other port has a two-entry skid buffer
+and drops its ready in the middle of the row (interface specification,
+section 11.4).
 
 Requests carry 40-bit byte addresses on 8-byte boundaries. The tile makes no
 assumption about the fabric's address map.
@@ -79,7 +98,7 @@ wanted. Reserved bits are driven as 0.
 The interaction engine takes vectors in completion order and tells them apart
 by ``pool_sample`` and ``pool_table``. It must raise ``pool_ready`` eventually
 whenever a vector is waiting. The tile is free of deadlock only under this
-rule and the fabric's rule 5.
+rule and the fabric's rules 5 and 7 (design specification, section 2.4).
 
 7. Physical integration
 =======================

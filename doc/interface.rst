@@ -127,10 +127,17 @@ at most one request every two cycles over both ports, in stream order. Each
 request port holds up to two requests, in its output register and a skid
 register behind it, and a request waits there until it transfers.
 
-Tags 0 to 63 are common to both request ports, so at most 64 rows are in
-flight. A tag is in flight from the cycle its request is loaded into the
-port's output register until the header of its row is looked up by the return
-arbiter, which releases it (section 11.2). The choice of a free tag is free.
+Tags 0 to 63 are common to both request ports. A tag is allocated from the
+issue of its request until the return arbiter takes the last data beat of its
+row, the ninth beat counting the header, and it is not chosen again before
+then (section 11.2). At most 64 rows are therefore outstanding, counting rows
+whose header has returned and whose data beats are still owed, and a request
+never carries the tag of a row with beats still owed. Which free tag is
+chosen is not specified.
+
+Headers are checked against a narrower set, the tags in flight. A tag is in
+flight from the cycle its request is loaded into the port's output register
+until the header of its row is looked up by the return arbiter (section 11.7).
 
 5. Row returns
 ==============
@@ -157,6 +164,13 @@ complement. Element j (0 to 7) of beat k is in bits [8j+7:8j] and is element
 The beats of rows on one port are never interleaved. Valid may be low between
 beats of a row.
 
+Once the header of a row has transferred, the remaining eight beats of that
+row must be delivered on its port independently of the other return port,
+also while the other port's ready stays low for any length of time. The
+return arbiter keeps one port from a row's header to its ninth beat, so the
+other port's ready can fall in the middle of a row and rise only when that
+row has ended (section 11.4).
+
 6. Pooled output
 ================
 
@@ -172,9 +186,10 @@ Signal             Bits   Content
 ``pool_last``      1      1 on beat 7, 0 on beats 0 to 6
 =================  =====  ==============================================================
 
-The beats of one vector are never interleaved with those of another vector.
-Vectors leave in the order in which their bags complete, which is the order in
-which the bags' final rows pass the return arbiter, not the order of the index
+The beats of one vector are never interleaved with those of another vector,
+but a reset can cut a vector after any of its beats (section 10). Vectors
+leave in the order in which their bags complete, which is the order in which
+the bags' final rows pass the return arbiter, not the order of the index
 stream.
 
 Element e is the BF16 rounding of the bag's FP32 product sum plus its FP32
@@ -270,6 +285,15 @@ A request or pooled beat that transfers in cycle t has been seen by its
 receiver, but the block keeps no record of it. The integration notes give the
 system rule that makes this safe in section 3.
 
+If ``rst_n`` is low in cycle t while a pooled vector is leaving, the block
+stops sending that vector and does not complete it. ``pool_valid`` is low from
+cycle t+1 until the first vector after reset is ready, and ``pool_last`` is 0
+in reset. The beats that transferred up to cycle t have reached the receiver,
+and the rest are discarded. The first vector after reset starts at beat 0. A
+receiver that is not reset with the block must therefore drop a vector whose
+beat with ``pool_last`` it has not received when reset is asserted
+(integration notes, section 3).
+
 11. Ordering and collisions
 ===========================
 
@@ -288,31 +312,51 @@ record's port has two requests counted, so a stalled port also holds back
 records for the other port behind it. The choice of tag and of bag slot is
 free.
 
-11.2 Tag freed and reused at once
----------------------------------
+11.2 Tag release and reuse
+--------------------------
 
-A tag is released when the return arbiter looks up its row's header. That is
-at the earliest in the cycle after the header's transfer, and before the row's
-last data beat has passed the arbiter. The freed tag can be presented again on
-``req0_tag`` or ``req1_tag`` from the seventh cycle after the lookup, while
-data beats of the old row with the same tag are still arriving. Those beats
-stay with the old row, because data beats are framed by their port. A header
-with that tag that is looked up after the new request is loaded into its
-output register belongs to the new request.
+The tag table is read when the return arbiter looks up a row's header, but the
+tag stays allocated until the arbiter takes the row's last data beat, which
+is the ninth beat counting the header. The tag is released at the end of that
+cycle. The fabric may therefore keep its own entry for a tag until the row's
+ninth beat has transferred.
 
-The fabric must therefore guarantee the following for every request.
+The released tag can be presented again on ``req0_tag`` or ``req1_tag`` at
+the earliest in cycle t+7, where t is the cycle in which the ninth beat
+transfers at the return port. The table gives the steps of that earliest
+case.
+
+===========  ==================================================================
+Cycle        Step
+===========  ==================================================================
+t            ninth beat transfers into the port's skid buffer
+t+1          beat taken by the arbiter, tag released at the end of the cycle
+t+2          tag free in the allocation map, lowest free tag found
+t+3          free tag registered, request issued with it
+t+4 to t+6   address pipeline, request loaded into the port's output register
+             at the end of t+6
+t+7          ``req0_valid`` or ``req1_valid`` high with the tag
+===========  ==================================================================
+
+The reuse comes later when the beat waits in the skid buffer, when a lower
+tag is free, or when the steering stalls (section 11.1). A header with the
+tag that is looked up after the new request is loaded into its output
+register belongs to the new request.
+
+The fabric must guarantee the following for every request.
 
 1. Exactly one row is returned for each transferred request, as nine beats on
    one return port, with the request's tag on every beat.
 2. The header of that row is transferred after the request itself.
-3. No other row carries the tag while the request is outstanding. There is no
-   duplicate, retried or stale row.
+3. No other row carries the tag from the transfer of the request until the
+   transfer of its row's ninth beat. There is no duplicate, retried or stale
+   row.
 
-Under these rules the old row's header is always looked up before the tag can
-be issued again, so two rows with one tag are never confused. A bag slot is
-freed in the same way by its final row (design specification, section 2.3),
-and a new bag that takes it starts its sums from +0.0, so nothing of the old
-bag reaches the new one.
+Under these rules at most one row with a given tag is outstanding at any
+time, so two rows with one tag are never confused. A bag slot is freed at the
+header of its bag's final row (design specification, section 2.3), and a new
+bag that takes it starts its sums from +0.0, so nothing of the old bag reaches
+the new one.
 
 11.3 Configuration record and rows of its table
 -----------------------------------------------
@@ -336,6 +380,16 @@ round robin. At a row boundary a port with a waiting header is granted, and
 when both ports have one, the port not granted last goes first. A granted port
 keeps the arbiter until the ninth beat of its row has passed, even while its
 valid is low between beats.
+
+While one port holds the arbiter, the other port's skid buffer takes two beats
+and its ready then stays low until the row on the first port has ended. The
+rows of the two ports therefore depend on each other. If the fabric fed both
+ports from one shared response queue, row A on port 0 could wait behind the
+beats of row B on port 1, those beats would wait for ``ret1_ready``, and
+``ret1_ready`` would wait for the last beat of row A, which is a deadlock.
+Section 5 excludes it by requiring the remaining beats of a row to be
+delivered independently of the other return port once its header has
+transferred.
 
 The rows are accumulated in the order the arbiter passes them, and rows on one
 port pass in their port order. The results match the model exactly when the
@@ -361,10 +415,12 @@ been issued is not final either. The bag stays open.
 ``rst_n`` resets the block together with the fabric's request and return
 channels of this tile and the sequencer's side of the index stream. No row
 requested before a reset therefore arrives after it, and no row is cut at a
-return port. The ready and valid outputs follow section 10, so no port accepts
-a transfer while the logic behind it is in reset, and a transfer in the cycle
-in which ``rst_n`` is first sampled low is discarded. The block starts empty
-after reset with the state of section 9.
+return port. The interaction engine need not be reset with the block, so a
+pooled vector can be cut at the east port, and the receiver drops it as
+section 10 describes. The ready and valid outputs follow section 10, so no
+port accepts a transfer while the logic behind it is in reset, and a transfer
+in the cycle in which ``rst_n`` is first sampled low is discarded. The block
+starts empty after reset with the state of section 9.
 
 11.7 Row with an idle tag
 -------------------------

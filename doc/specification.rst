@@ -190,9 +190,57 @@ and neither needs a bypass. It stalls at the queue head when it lacks a free
 tag, a free slot for a new bag, or room on the port named by the record's
 descriptor. Each request port holds two requests, in its output register and
 a skid register, and a request counts against its port from its issue until
-it transfers, so the three address stages never stall. No dependency runs from
-a request back to a return, so the block cannot deadlock while the fabric
-returns every row and ``pool_ready`` is eventually high.
+it transfers, so the three address stages never stall.
+
+2.4 Tags and return arbitration
+-------------------------------
+
+The tag tracker keeps two maps of the 64 tags. A tag is allocated from its
+issue until the return arbiter takes the last data beat of its row, and the
+steering issues the lowest tag that is not allocated. A tag is in flight from
+the load of its request into a port's output register until its row's header
+is looked up in cycle 0, and only a header whose tag is in flight starts a
+live row (interface specification, section 11.7). The tag table is written at
+issue and read in cycle 1. The tag is released at the end of the cycle in
+which the arbiter takes beat 8, which is cycle 8 at 8 lanes and cycle 15 at
+4 lanes when the beats arrive without gaps, so the next issue of the tag and
+its table write always come after the read.
+
+The tag is held to the end of the row because the fabric may keep its entry
+for a tag until the row's last beat has transferred. A tag released at the
+header could be issued again while eight beats of its row were still owed,
+and a 65th row could be put in flight. The earliest cycle in which a released
+tag reaches a request port again is given in the interface specification,
+section 11.2.
+
+The return arbiter grants one row at a time. At a row boundary it grants a
+port whose skid buffer holds a header, the port not granted last when both
+do, once 8 output credits are free. The granted port keeps the arbiter until
+the row's eighth data beat has been taken, even while its valid is low, and
+that take releases the row's tag. A row whose header carried an idle tag is
+passed through and discarded, and its end releases no tag. The data beats of
+a granted row need no credits and wait on nothing in the block, so a granted
+row always ends once its beats arrive.
+
+The block cannot deadlock while the fabric returns every row, delivers the
+rest of each row independently of the other return port once its header has
+transferred, and ``pool_ready`` is eventually high (integration notes,
+sections 4 and 6). The argument covers the dependencies below.
+
+1. A return never waits for a request. The return ports' ready depends only
+   on the skid buffers and the arbiter.
+2. A request waits for returns only through tags and slots. A tag is released
+   by the last beat of its row and a slot by the header of its bag's final
+   row, and both rows were issued before the waiting request.
+3. A new row waits for output credits, which come back as pooled beats leave
+   with ``pool_ready`` high.
+4. The two return ports wait for each other. While one port holds the
+   arbiter, the other port's skid buffer fills after two beats and its ready
+   stays low until the held row has ended. The held row ends without help
+   from the block, so the stalled port is released as long as the fabric
+   does not make that row's beats wait for it. A fabric that serves both
+   ports from one shared response queue closes this loop and can deadlock
+   (interface specification, section 11.4).
 
 3. Memories
 ===========
@@ -342,6 +390,14 @@ itself (section 3).
 
 Every clock gate is enabled while the internal reset is active, so the reset
 reaches every gated register, including the descriptors and the slot table.
+
+A pooled vector that is leaving the east port when ``rst_n`` falls is cut.
+``pool_valid`` falls with the other valid outputs and stays low through the
+reset, ``pool_last`` is held at 0, and the output FIFO and its beat count are
+cleared, so the first vector after reset starts at beat 0. The beats already
+transferred are not recalled. The interaction engine must therefore either be
+reset with the tile or drop a vector whose ``pool_last`` it has not received
+when reset is asserted (integration notes, section 3).
 
 A reset of the block alone with rows in flight would let stale rows reach
 reused tags and would break the framing of a row cut by the reset. ``rst_n``

@@ -20,7 +20,7 @@ EBP_OBJECTS  := $(EBP_BUILD)/objects
 
 EBP_RTL      := $(wildcard $(EBP_ROOT)/rtl/*.sv)
 EBP_SDC      := $(EBP_ROOT)/constraints/ebp_func.sdc
-EBP_COMMON   := $(EBP_FLOW_DIR)/settings.tcl $(EBP_FLOW_DIR)/scripts/common.tcl $(EBP_OBJECTS)/flow_vars.tcl $(EBP_SDC)
+EBP_COMMON   := $(EBP_FLOW_DIR)/settings.tcl $(EBP_FLOW_DIR)/scripts/common.tcl $(EBP_FLOW_DIR)/setup/layer_rc_fit.tcl $(EBP_OBJECTS)/flow_vars.tcl $(EBP_SDC)
 
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
         DESIGN_CONFIG=$(EBP_FLOW_DIR)/config.mk \

@@ -141,6 +141,7 @@ module ebp
   logic [TAG_BITS-1:0]  header_tag;
   logic                 header_live;
   logic [SLOT_BITS-1:0] header_slot;
+  logic                 row_end;
 
   ebp_tag_tracker u_tag_tracker (
     .clk           (clk),
@@ -159,7 +160,8 @@ module ebp
     .header_take   (header_take),
     .header_tag    (header_tag),
     .header_live   (header_live),
-    .header_slot   (header_slot)
+    .header_slot   (header_slot),
+    .row_end       (row_end)
   );
 
   logic                output_credit;
@@ -187,6 +189,7 @@ module ebp
     .header_take   (header_take),
     .header_tag    (header_tag),
     .header_live   (header_live),
+    .row_end       (row_end),
     .beat_valid    (beat_valid),
     .beat_header   (beat_header),
     .beat_index    (beat_index),

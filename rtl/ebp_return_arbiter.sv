@@ -25,6 +25,7 @@ module ebp_return_arbiter
   output logic                header_take,
   output logic [TAG_BITS-1:0] header_tag,
   input  logic                header_live,
+  output logic                row_end,
 
   output logic                beat_valid,
   output logic                beat_header,
@@ -147,6 +148,10 @@ module ebp_return_arbiter
       row_live <= header_live;
     end
   end
+
+  // The row's tag stays allocated until its eighth data beat is taken,
+  // because the fabric may hold the tag's entry until then.
+  assign row_end = data_take & row_live & (beat_count == 3'd7);
 
   // Output credits
   // The take is registered to keep the tag lookup off the credit counter.

@@ -24,25 +24,32 @@ module ebp_tag_tracker
   input  logic                 header_take,
   input  logic [TAG_BITS-1:0]  header_tag,
   output logic                 header_live,
-  output logic [SLOT_BITS-1:0] header_slot
+  output logic [SLOT_BITS-1:0] header_slot,
+
+  input  logic                 row_end
 );
 
   // ==========================================================================
   // Tag allocation
   // ==========================================================================
 
-  // A tag is allocated from its issue until the cycle after its header is
-  // looked up, when the tag table read of that header clears it.
+  // A tag is allocated from its issue until the last data beat of its row
+  // is taken. The tag table read at the header comes long before that, so a
+  // new write to the entry never overtakes it.
   logic [TAGS-1:0]     allocated;
-  logic                read_enable;
-  logic [TAG_BITS-1:0] read_address;
+  logic [TAG_BITS-1:0] row_tag;
+
+  always_ff @(posedge clk) begin
+    if (header_take)
+      row_tag <= header_tag;
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
       allocated <= '0;
     else begin
-      if (read_enable)
-        allocated[read_address] <= 1'b0;
+      if (row_end)
+        allocated[row_tag] <= 1'b0;
       if (issue_valid)
         allocated[issue_tag] <= 1'b1;
     end
@@ -82,10 +89,10 @@ module ebp_tag_tracker
   // path. The loads are applied last, so a stray header never clears a tag
   // loaded in the same cycle.
   logic [TAGS-1:0] in_flight;
-  logic            release_tag;
+  logic            header_lookup;
 
   assign header_live = in_flight[header_tag];
-  assign release_tag = header_take & header_live;
+  assign header_lookup = header_take & header_live;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -123,23 +130,23 @@ module ebp_tag_tracker
     end
   end
 
-  // Read on release
-  // The released tag is free for a new issue only after this read, so its
-  // next write comes later.
-  logic read_return;
+  // Read at the header
+  logic                read_enable;
+  logic [TAG_BITS-1:0] read_address;
+  logic                read_return;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_enable <= 1'b0;
       read_return <= 1'b0;
     end else begin
-      read_enable <= release_tag;
+      read_enable <= header_lookup;
       read_return <= read_enable;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (release_tag)
+    if (header_lookup)
       read_address <= header_tag;
   end
 

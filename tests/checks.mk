@@ -17,9 +17,9 @@ CHECK_DB ?= $(lastword $(wildcard $(addprefix $(CHECKS_RESULTS)/,3_place.odb 4_c
 
 CHECKS_OPENROAD = timeout 900 $(OPENROAD) -exit -no_init -no_splash -threads $(CHECKS_THREADS)
 
-.PHONY: checks fourstate scan-shift vt-share rc-fit
+.PHONY: checks fourstate scan-shift vt-share rc-fit stage-margins
 
-checks: fourstate scan-shift vt-share rc-fit
+checks: fourstate scan-shift vt-share rc-fit stage-margins
 
 # ---------------------------------------------------------------- simulation
 
@@ -66,3 +66,16 @@ rc-fit: $(CHECKS_VARS)
 	  test -f $(RC_FIT_OUT)/correlation.csv && cd $(CHECKS_ROOT) && $(PYTHON_EXE) flow/setup/fit_layer_rc.py table \
 	    --summary $(RC_FIT_OUT)/fit.json --correlation $(RC_FIT_OUT)/correlation.csv --out $(RC_FIT_TABLE); \
 	  exit $$status
+
+# ---------------------------------------------------------------- stage margins
+
+# Setup WNS of every stage against its written margin, up to the sign-off run
+STAGE_REPORTS ?= $(CHECKS_ROOT)/build/ebp/reports
+STAGE_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/ebp/report.json
+
+stage-margins: $(CHECKS_VARS)
+	cd $(CHECKS_ROOT) && FLOW_VARS=$(CHECKS_VARS) RESULTS_DIR=$(CHECKS_RESULTS) REPORTS_DIR=$(STAGE_REPORTS) \
+	  SDC_FILE=$(CHECKS_ROOT)/constraints/ebp_func.sdc \
+	  $(CHECKS_OPENROAD) flow/checks/synth_timing.tcl > $(STAGE_REPORTS)/1_synth_timing.log 2>&1 || \
+	  { tail -n 20 $(STAGE_REPORTS)/1_synth_timing.log; echo "STAGE MARGINS FAIL"; exit 1; }
+	$(PYTHON_EXE) $(CHECKS_ROOT)/flow/checks/stage_margins.py --reports $(STAGE_REPORTS) --signoff $(STAGE_SIGNOFF)

@@ -5,6 +5,7 @@
 source $::env(FLOW_VARS)
 source [file join [file dirname [info script]] .. settings.tcl]
 
+set ::setup_dir   [file normalize [file join [file dirname [info script]] .. setup]]
 set ::results_dir $::env(RESULTS_DIR)
 set ::reports_dir $::env(REPORTS_DIR)
 set ::stage_failures {}
@@ -45,7 +46,9 @@ proc read_constraints {} {
     }
   }
 
+  # Layer RC fitted to extraction of this block, over the platform's values
   source $::flow(SET_RC_TCL)
+  source [file join $::setup_dir layer_rc_fit.tcl]
 
   foreach pattern $::flow(DONT_USE_CELLS) {
     set cells [get_lib_cells -quiet */$pattern]

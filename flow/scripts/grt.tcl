@@ -13,8 +13,11 @@ backend_layers
 
 # ---------------------------------------------------------------- capacity
 
-# Platform value on every signal layer
-set_global_routing_layer_adjustment [join $::plan(signal_layers) -] 0.25
+# The first detailed route put almost every violation on M2 and M3, with
+# M4 to M7 nearly empty, so the lower layers are held back harder.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.15
 
 # ---------------------------------------------------------------- global route
 
