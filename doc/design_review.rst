@@ -11,10 +11,17 @@ recomputed its budgets, and reported only faults they could show with a
 failing case. Every fault was fixed in the specification. Findings DR-12 to
 DR-14 were found later by reading the architecture after the RTL was written.
 DR-12 was fixed in the RTL, and the documents were brought up to date for all
-three. The table lists each finding with its failing case, severity, fix and
-the test or run that covers it. Bench runs are named by their plusargs, and
-runs of the flow by their run record. Checks without a recorded run yet are
-marked as planned.
+three. The later changes to the plan (4 lanes, output credits, two drain
+contexts, one issue every two cycles, two requests per port, the bag tracker
+in the middle band, facing macro columns and the tag held to the last data
+beat) were reviewed in the same way, against the requirements and the plan
+alone, and the review found the four faults DR-15 to DR-18. Each was then
+checked against the RTL, the macro LEF and the flow. In every case only the
+documents were wrong, and they were corrected to state what the design does.
+DR-17 stays open. The table lists each finding with its failing case,
+severity, fix and the test or run that covers it. Bench runs are named by
+their plusargs, and runs of the flow by their run record. Checks without a
+recorded run yet are marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +198,66 @@ marked as planned.
        specification (section 2.4) includes the dependency between the
        return ports.
      - ``+test=portstall``, planned
+   * - DR-15
+     - The specification let the next row be granted once the eighth data beat
+       was taken. At 4 lanes that beat is still in the arbiter register for its
+       second half in the next cycle, so a grant in cycle 16 would load row B's
+       header over it and corrupt elements 60 to 63 of row A.
+     - medium
+     - The arbiter makes no grant while its register holds the first half of a
+       data beat, so the next grant comes at the earliest in cycle 17,
+       64/``LANES`` + 1 cycles after the previous one, and the tag is still
+       released at the take of beat 8 in cycle 15. The design specification
+       (section 2.4) and the interface specification (section 11.4) now state
+       this row boundary.
+     - ``+test=workload`` (back-to-back rows, ``bench_row_cycles`` = 17).
+       ``+test=rowswitch`` (back-to-back rows on alternate ports with
+       different scales), planned. In the runs of DR-16 (ten runs of seven
+       tests) no two live grants were closer than 17 cycles.
+   * - DR-16
+     - The plan did not say where ``pool_sample`` and ``pool_table`` of beats
+       waiting in the output FIFO come from. With ``pool_ready`` low across
+       three back-to-back single-row bags, the third bag writes context 0
+       while the first bag's beats still wait, and a port reading the
+       contexts would send them with the third bag's sample and table.
+     - medium
+     - The drain copies the sample and table into a four-entry identity queue
+       once a vector, when its first elements are rounded, and the head
+       advances as beat 7 is loaded into the output register. The credits
+       allow at most three vectors in the queue. The design specification
+       (sections 2.3 and 8.2) now describes the queue and derives its depth.
+     - ``+test=random +seed=2``, in which the queue holds three vectors for
+       298 cycles and the bench checks every beat's sample and table.
+       ``+test=identity`` (three or more final rows of different samples with
+       ``pool_ready`` low), planned. ``+test=full`` does not require three bags
+       to complete in its stall, and at seeds 1 to 3 at most one does. The
+       queue figures come from a Verilator run of commit 2205abb outside the
+       sign-off flow, with a probe on the queue pointers and a behavioural
+       clock-gate model.
+   * - DR-17
+     - The specification said that placement pulls the bag tracker next to the
+       lanes. The middle band's free area outside the lane channel lies in two
+       strips about 66 um apart, and the bag tracker (1,078 um2) fits only by
+       filling both or by overfilling the channel.
+     - low
+     - Open. Nothing constrains the bag tracker's placement. In Placement 1
+       (commit 1a3ab41) 111 um2 of it lay in the west band, and none of its
+       paths is among the three closest path groups, so their slack is at
+       least +20.3 ps (Placement 1, section 4). A placement region on a
+       21.2 um strip on the west side of the middle band was not adopted,
+       because placement met timing. The design specification
+       (section 7.1) now says what is done and measured.
+     - Placement 1 (band report, closest paths). The slack of the bag
+       tracker's cycle-3 path is not reported on its own, and no later run
+       record reports the bag tracker's paths.
+   * - DR-18
+     - The specification put the signal pins of a ``fakeregfile`` macro on a
+       short side. The LEF places every signal pin on M4 at the west edge
+       (x from 0 to 0.024 um), which is a long side. The 128 x 64 master is
+       8.36 um by 33.6 um, and the 64 x 64 master 8.36 um by 28.0 um.
+     - low
+     - The orientations were already right, R0 for pins facing west and MY for
+       pins facing east. The design specification (section 7.2) now names the
+       long side and gives both sizes.
+     - Floorplan check on Placement 1 (every macro with its pins towards its
+       logic)

@@ -378,8 +378,15 @@ have rows on both request ports.
 The rows of one bag may return on both ports. The arbiter is row-granular
 round robin. At a row boundary a port with a waiting header is granted, and
 when both ports have one, the port not granted last goes first. A granted port
-keeps the arbiter until the ninth beat of its row has passed, even while its
-valid is low between beats.
+keeps the arbiter until the arbiter has taken the ninth beat of its row from
+the skid buffer, even while its valid is low between beats. The tag is
+released at that take (section 11.2). The next header, on either port, can be
+granted at the earliest two cycles after the take, because each data beat goes
+to the lanes in two halves and the second half of the last beat is still in
+the arbiter in the cycle after it. A live row therefore holds the arbiter for
+at least 17 cycles from its grant (design specification, section 2.4). A row
+with an idle tag passes one beat a cycle, and the next grant can follow in
+the cycle after its ninth beat is taken.
 
 While one port holds the arbiter, the other port's skid buffer takes two beats
 and its ready then stays low until the row on the first port has ended. The

@@ -68,8 +68,8 @@ Bag tracker            ``ebp_bag_tracker``          16 slots holding sample, tab
                                                     closed flag, first-row flag and FP32 bias sum,
                                                     final-row test, bias pipeline
 Drain                  ``ebp_drain``                two drain contexts, bias add and BF16 rounding per
-                                                    lane, output FIFO, output credits, pooled output
-                                                    port
+                                                    lane, output FIFO with its identity queue, output
+                                                    credits, pooled output port
 Common                 ``ebp_fp32_add``             three-stage FP32 adder
 Common                 ``ebp_ram_128x64``,          macro wrappers
                        ``ebp_ram_64x64``
@@ -175,6 +175,16 @@ the output of the bias-sum adder, which already includes the final row's own
 bias, and the final row writes no bias sum back to the slot. The slot is freed
 in cycle 3 and can take a new bag from cycle 4.
 
+The east port does not read the contexts. When the first elements of a vector
+(beat 0, or its first half at 4 lanes) leave the BF16 rounding, the drain
+copies the sample and table from the context that the row carries into a
+four-entry identity queue. The output register loads ``pool_sample`` and
+``pool_table`` from the head of that queue with every beat, and the head
+advances as beat 7 is loaded. With ``pool_ready`` low across three
+back-to-back final rows, the third row writes context 0 while the first
+vector's beats still wait in the output FIFO, and those beats keep their own
+sample and table. The queue depth is derived in section 8.2.
+
 Rows pass the arbiter one at a time, at least 64/``LANES`` + 1 cycles apart.
 A context is in use from cycle 3 of its final row until the bias operand of
 the row's last beat is taken, in cycle 16 at 8 lanes and cycle 24 at 4 lanes,
@@ -214,13 +224,21 @@ tag reaches a request port again is given in the interface specification,
 section 11.2.
 
 The return arbiter grants one row at a time. At a row boundary it grants a
-port whose skid buffer holds a header, the port not granted last when both
-do, once 8 output credits are free. The granted port keeps the arbiter until
-the row's eighth data beat has been taken, even while its valid is low, and
-that take releases the row's tag. A row whose header carried an idle tag is
-passed through and discarded, and its end releases no tag. The data beats of
-a granted row need no credits and wait on nothing in the block, so a granted
-row always ends once its beats arrive.
+port whose skid buffer holds a header, the port not granted last when both do,
+once 8 output credits are free. The granted port keeps the arbiter until the
+row's eighth data beat has been taken, even while its valid is low, and that
+take releases the row's tag. At 8 lanes the next grant can be made in the
+cycle after that take. At 4 lanes beat 8 is still in the arbiter register for
+its second half in the cycle after the take, and a grant in that cycle would
+load the next header over it. The arbiter therefore makes no grant while its
+register holds the first half of a data beat, and the row boundary is the
+cycle in which the register holds the second half of beat 8, two cycles after
+the take. When the beats arrive without gaps, the next grant comes at the
+earliest 64/``LANES`` + 1 cycles after the previous one, in cycle 9 at 8 lanes
+and cycle 17 at 4 lanes. A row whose header carried an idle tag is passed
+through and discarded at one beat a cycle at both lane counts, and its end
+releases no tag. The data beats of a granted row need no credits and wait on
+nothing in the block, so a granted row always ends once its beats arrive.
 
 The block cannot deadlock while the fabric returns every row, delivers the
 rest of each row independently of the other return port once its header has
@@ -370,13 +388,13 @@ registered at entry, and the flow builds the tree that fans the registered
 reset out. One cycle of ``rst_n`` low is a full reset.
 
 Reset empties the index queue and the skid buffers, frees every tag and slot,
-clears the 16 descriptors, the error flag and the output FIFO, restores the
-24 output credits, and holds every ready and valid output low. Datapath
-registers are not reset and are never used before they are written. The data
-outputs (``pool_data``, ``pool_sample``, ``pool_table``, ``req0_addr``,
-``req0_tag``, ``req1_addr``, ``req1_tag``) are not reset either, while every
-ready and valid output, ``pool_last`` and ``err_tag`` are. Macro contents
-are not cleared (section 3).
+clears the 16 descriptors, the error flag, the output FIFO and its identity
+queue, restores the 24 output credits, and holds every ready and valid output
+low. Datapath registers are not reset and are never used before they are
+written. The data outputs (``pool_data``, ``pool_sample``, ``pool_table``,
+``req0_addr``, ``req0_tag``, ``req1_addr``, ``req1_tag``) are not reset
+either, while every ready and valid output, ``pool_last`` and ``err_tag`` are.
+Macro contents are not cleared (section 3).
 
 The ready and valid output flip-flops (``idx_ready``, ``req0_valid``,
 ``req1_valid``, ``ret0_ready``, ``ret1_ready``, ``pool_valid``) take ``rst_n``
@@ -483,16 +501,28 @@ East     131.63 to 194.56  drain contexts, bias adders, BF16 rounding, output FI
                            output port
 =======  ================  ========================================================================
 
-The bag tracker is counted in the middle band. The row slot, flags and context
-index that it computes go to the pooling buffer and on to the drain, and
-placement pulls it next to the lanes.
+The bag tracker is counted in the middle band when the bands are sized,
+because the row slot, flags and context index that it computes go to the
+pooling buffer and on to the drain. Its placement is not constrained. The lane
+channel of section 7.2 is sized without it, so the free area of the middle
+band outside the channel lies mostly in two strips about 66 um apart, west of
+the west macro column and east of the east column, and neither holds the bag
+tracker's 1,078 um2 alone. Placement spreads it freely, and in Placement 1
+(commit 1a3ab41) 111 um2 of it lay in the west band. That record does not
+report the bag tracker's paths on their own. None of them is among the
+record's three closest path groups, so their setup slack after placement,
+including the slot update and final test of cycle 3, is at least +20.3 ps
+(Placement 1, section 4). No placement region is set for it while placement
+meets timing.
 
 7.2 Macro placement
 -------------------
 
-All signal pins of a ``fakeregfile`` macro are on M4 along one short side,
-which faces west in orientation R0. The table gives the placement of each
-macro, with its lower-left corner in die coordinates.
+Both ``fakeregfile`` masters are 8.36 um wide, and they are 33.6 um
+(128 x 64) and 28.0 um (64 x 64) tall. All of their signal pins are on M4
+along the west edge in orientation R0, which is one of the two long sides. A
+macro whose pins face east is therefore placed in MY. The table gives the
+placement of each macro, with its lower-left corner in die coordinates.
 
 ==============================  =======  =========================  ================  ===========  ====
 Macro of wrapper                Band     Position                   Origin (um)       Orientation  Pins
@@ -612,6 +642,16 @@ which covers loops up to 27 cycles at 8 lanes. At 4 lanes the last beat
 leaves in cycle 30, so L is 31 and R is 17, which needs 16 entries, and the
 24 entries cover loops up to 51 cycles. A deeper pipeline between the grant
 and the east port needs a deeper FIFO by this rule.
+
+The sample and table of the vectors waiting in the FIFO are held in the
+identity queue of section 2.3. A vector holds an entry from the rounding of
+its first elements until its beat 7 is loaded into the output register, and
+in all that time it also holds the credit of beat 7, which returns only when
+that beat leaves east. Vectors leave whole and in order, so only the vector at
+the output can have returned some of its credits, and every other vector with
+an entry still holds all 8. With n vectors holding entries at least
+8(n - 1) + 1 of the 24 credits are held, so n is at most 3. Four entries, with
+2-bit pointers, therefore never wrap onto an entry still in use.
 
 8.3 Latency
 -----------

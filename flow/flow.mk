@@ -34,7 +34,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOW_VARIABLES := TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES \
                   DONT_USE_CELLS TAP_CELL_NAME PLACE_SITE MAKE_TRACKS SET_RC_TCL \
                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
-                  PLATFORM_TCL
+                  PLATFORM_TCL VT_LIST
 
 # One stage, run by openroad with its own log and wall time
 define run_stage
@@ -61,7 +61,7 @@ $(PLATFORM_OUT).checked: $(EBP_FLOW_DIR)/setup/make_platform.py $(EBP_FLOW_DIR)/
 	$(PYTHON_EXE) $(EBP_FLOW_DIR)/setup/check_platform.py --platform $(PLATFORM_OUT)
 	touch $@
 
-$(EBP_OBJECTS)/flow_vars.tcl: $(PLATFORM_OUT).checked $(EBP_FLOW_DIR)/config.mk
+$(EBP_OBJECTS)/flow_vars.tcl: $(PLATFORM_OUT).checked $(EBP_FLOW_DIR)/config.mk $(EBP_FLOW_DIR)/flow.mk
 	@mkdir -p $(EBP_OBJECTS)
 	$(ORFS) -s $(addprefix print-,$(FLOW_VARIABLES)) | \
 	  sed -n -E 's/^([A-Z_]+): *(.*)$$/set ::flow(\1) {\2}/p' > $@.tmp
