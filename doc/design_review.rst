@@ -132,11 +132,10 @@ recorded run yet are marked as planned.
        than 54%.
      - high
      - The outline is derived from the synthesized area with flip-flops at
-       scan area, 7,417.3 um2 of cells and 1,638.6 um2 of macros, which gives
-       a core of 16,769 um2 (die 195.64 um x 88.83 um) at 54.0%. It is the
+       scan area, 7,272.6 um2 of cells and 1,638.6 um2 of macros, which gives
+       a core of 16,502 um2 (die 193.75 um x 88.29 um) at 54.0%. It is the
        candidate for RTL freeze.
-     - Synthesis 1 (``runs/synthesis_lanes.rst``) for the area, Placement 1
-       (``runs/placement_first.rst``) for the starting utilization of 54.0%
+     - run Layout 2 for the area and the starting utilization of 54.0%
    * - DR-10
      - With equal thirds, the middle band holds the four pooling macros and
        the lanes at about 75% while the west band is near 35%. Growth from
@@ -145,9 +144,8 @@ recorded run yet are marked as planned.
      - medium
      - Each band is sized by its own cell and macro area, so all three start
        at the core utilization.
-     - Placement 1 (``runs/placement_first.rst``), bands at 55.1%, 54.5% and
-       54.4% after placement. The bands after the clock tree are not yet
-       recorded.
+     - run Layout 2, bands at 55.1%, 54.4% and 54.9% after placement. The
+       bands after the clock tree are not yet recorded.
    * - DR-11
      - The cell table summed to 51,500 rather than 50,000 and had no line for
        hold buffers at macro inputs and scan paths. About 53,500 cells would be
@@ -155,9 +153,10 @@ recorded run yet are marked as planned.
      - low
      - The budget has a line of 4,500 cells for hold, clock tree and repair
        buffers, and LANES was chosen on the synthesized count plus that line.
-       At 4 lanes 51,755 cells were synthesized and 53,488 instances placed.
-     - Synthesis 1 (``runs/synthesis_lanes.rst``) at both lane counts,
-       Placement 1 (``runs/placement_first.rst``). The cells added by the
+       At 4 lanes 51,755 cells were synthesized and 53,488 instances placed
+       on the first RTL, and 50,250 and 52,214 on the current RTL.
+     - run record Synthesis 1 at both lane counts,
+       run record Placement 1, run Layout 2. The cells added by the
        clock tree stage are not yet recorded against the line.
    * - DR-12
      - A tag was freed when its row's header was looked up, so it could be
@@ -243,13 +242,16 @@ recorded run yet are marked as planned.
      - Open. Nothing constrains the bag tracker's placement. In Placement 1
        (commit 1a3ab41) 111 um2 of it lay in the west band, and none of its
        paths is among the three closest path groups, so their slack is at
-       least +20.3 ps (Placement 1, section 4). A placement region on a
+       least +20.3 ps (Placement 1, section 4). In run Layout 2, 114 um2 lay
+       in the west band, and the 20 closest setup endpoints after placement
+       all lie in accumulate lane 3, so paths into the bag tracker have at
+       least +14.3 ps. A placement region on a
        21.2 um strip on the west side of the middle band was not adopted,
        because placement met timing. The design specification
        (section 7.1) now says what is done and measured.
-     - Placement 1 (band report, closest paths). The slack of the bag
-       tracker's cycle-3 path is not reported on its own, and no later run
-       record reports the bag tracker's paths.
+     - Placement 1 and run Layout 2 (band report, closest paths). The slack
+       of the bag tracker's cycle-3 path is not reported on its own in either
+       run.
    * - DR-18
      - The specification put the signal pins of a ``fakeregfile`` macro on a
        short side. The LEF places every signal pin on M4 at the west edge

@@ -103,10 +103,10 @@ rule and the fabric's rules 5 and 7 (design specification, section 2.4).
 7. Physical integration
 =======================
 
-The tile is a rectangle of 195.64 um x 88.83 um with its long axis from west
-to east. This outline is the candidate for RTL freeze and has not yet been
-declared frozen, so it can still change with the synthesized area (design
-specification, section 8.5).
+The tile is a rectangle of 193.75 um x 88.29 um (run Layout 2) with its long
+axis from west to east. This outline is the candidate for RTL freeze and has
+not yet been declared frozen, so it can still change with the synthesized
+area (design specification, section 8.5).
 
 The index, request, return, clock, reset, scan enable and scan input pins are
 on the west edge (317 pins), and the pooled output, ``err_tag`` and scan

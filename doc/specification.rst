@@ -476,9 +476,10 @@ operation after shift starts with a reset.
 7.1 Outline and bands
 ---------------------
 
-The outline is a rectangle with the long axis from west to east. The die is
-195.64 um x 88.83 um, a ratio of 2.20, and the core, inset by 1.08 um on every
-side, is 193.48 um x 86.67 um (16,769 um2). The core starts at 54.0%
+The outline is a rectangle with the long axis from west to east. At the
+current RTL the floorplan uses a die of 193.75 um x 88.29 um, a ratio of 2.19,
+and the core, inset by 1.08 um on every side, is 191.59 um x 86.13 um
+(16,502 um2, run Layout 2). The core starts at 54.0%
 utilization, counting standard cells at the area of their scan flip-flops and
 macros against the core area. The outline is derived in section 8.5. It is the
 candidate for RTL freeze and has not yet been declared frozen.
@@ -486,18 +487,18 @@ candidate for RTL freeze and has not yet been declared frozen.
 The floorplan follows the data flow in three bands across the long axis. Each
 band is sized by its own cell and macro area so that all three start at the
 core's utilization (section 8.6). The table gives the extent and content of
-each band.
+each band in run Layout 2.
 
 =======  ================  ========================================================================
 Band     x (um)            Content
 =======  ================  ========================================================================
-West     1.08 to 44.22     port registers and skid buffers, index front end with the index-queue
+West     1.08 to 44.58     port registers and skid buffers, index front end with the index-queue
                            macro near the index pins, request steering and address pipeline near
                            the request pins, tag tracker with the tag-table macro and the return
                            arbiter near the return pins
-Middle   44.22 to 131.63   the four pooling macros in two columns, the accumulate lanes and the
+Middle   44.58 to 131.16   the four pooling macros in two columns, the accumulate lanes and the
                            pooling-buffer logic in the channel between them, the bag tracker
-East     131.63 to 194.56  drain contexts, bias adders, BF16 rounding, output FIFO and pooled
+East     131.16 to 192.67  drain contexts, bias adders, BF16 rounding, output FIFO and pooled
                            output port
 =======  ================  ========================================================================
 
@@ -505,15 +506,14 @@ The bag tracker is counted in the middle band when the bands are sized,
 because the row slot, flags and context index that it computes go to the
 pooling buffer and on to the drain. Its placement is not constrained. The lane
 channel of section 7.2 is sized without it, so the free area of the middle
-band outside the channel lies mostly in two strips about 66 um apart, west of
+band outside the channel lies mostly in two strips about 65 um apart, west of
 the west macro column and east of the east column, and neither holds the bag
-tracker's 1,078 um2 alone. Placement spreads it freely, and in Placement 1
-(commit 1a3ab41) 111 um2 of it lay in the west band. That record does not
-report the bag tracker's paths on their own. None of them is among the
-record's three closest path groups, so their setup slack after placement,
-including the slot update and final test of cycle 3, is at least +20.3 ps
-(Placement 1, section 4). No placement region is set for it while placement
-meets timing.
+tracker's 1,075 um2 alone. Placement spreads it freely. In run Layout 2,
+114 um2 of it lay in the west band and 31 um2 in the east band after
+placement. The 20 closest setup endpoints of that run after placement all lie
+in accumulate lane 3, between +6.8 ps and +14.3 ps, so every path into the bag
+tracker, including the slot update and final test of cycle 3, has at least
++14.3 ps. No placement region is set for it while placement meets timing.
 
 7.2 Macro placement
 -------------------
@@ -522,25 +522,32 @@ Both ``fakeregfile`` masters are 8.36 um wide, and they are 33.6 um
 (128 x 64) and 28.0 um (64 x 64) tall. All of their signal pins are on M4
 along the west edge in orientation R0, which is one of the two long sides. A
 macro whose pins face east is therefore placed in MY. The table gives the
-placement of each macro, with its lower-left corner in die coordinates.
+placement of each macro in run Layout 2, with its lower-left corner in die
+coordinates.
 
 ==============================  =======  =========================  ================  ===========  ====
 Macro of wrapper                Band     Position                   Origin (um)       Orientation  Pins
 ==============================  =======  =========================  ================  ===========  ====
-``u_index_queue_ram``           West     north                      18.576, 54.000    MY           east
+``u_index_queue_ram``           West     north                      18.576, 51.840    MY           east
 ``u_tag_ram``                   West     south                      18.576, 2.160     MY           east
-``g_macro[0].u_pool_ram``       Middle   west column, north         57.024, 54.000    MY           east
-``g_macro[1].u_pool_ram``       Middle   west column, south         57.024, 2.160     MY           east
-``g_macro[2].u_pool_ram``       Middle   east column, north         110.592, 54.000   R0           west
-``g_macro[3].u_pool_ram``       Middle   east column, south         110.592, 2.160    R0           west
+``g_macro[0].u_pool_ram``       Middle   west column, north         57.456, 51.840    MY           east
+``g_macro[1].u_pool_ram``       Middle   west column, south         57.456, 2.160     MY           east
+``g_macro[2].u_pool_ram``       Middle   east column, north         109.728, 51.840   R0           west
+``g_macro[3].u_pool_ram``       Middle   east column, south         109.728, 2.160    R0           west
 ==============================  =======  =========================  ================  ===========  ====
 
 The pooling macros stand in two columns that face each other across a lane
-channel of 45.2 um. At 4 lanes every lane reads and writes two of the four
+channel of 43.9 um. At 4 lanes every lane reads and writes two of the four
 macros, one in each column (section 3), so the lanes and the pooling-buffer
 logic sit in the channel between the pins. The channel is sized from the area
-of that logic at the starting utilization plus both keep-outs. The macros of
-each column stand at the north and south core edges, 18.2 um apart.
+of that logic at the starting utilization plus both keep-outs. In run
+Layout 2 the lanes and the pooling buffer take 1,828 um2 at scan area, which
+at 54% over the core height of 86.13 um needs 39.3 um, or 43.6 um with both
+2.16 um keep-outs. The origins are rounded outwards to the 0.432 um grid
+about the centre of the middle band, which leaves 43.9 um between the columns
+(65.82 um to 109.73 um). The macros of each column stand at the north and
+south core edges, 16.1 um apart. The north macros end 1.77 um short of the
+core's north edge, because their origins are rounded down to the 2.16 um grid.
 
 The two west-band macros face east, towards the steering and the arbiter that
 read them, and their write registers sit on that side too. They stand 17.5 um
@@ -621,7 +628,7 @@ platform set-up leaves SLVT out (section 6), so the SLVT share is 0% against
 the specification's cap of 32%, and critical paths are met by pipelining
 rather than by threshold voltage. After placement the closest port path runs
 from ``req0_ready`` into the tag tracker's in-flight map with 16.2 ps of slack
-(Placement 1, ``runs/placement_first.rst``).
+(run record Placement 1).
 
 8.2 Output FIFO depth
 ---------------------
@@ -683,30 +690,34 @@ sign-off run ``--only design,bench``). The specification's goal
 8.5 Area and outline
 --------------------
 
-The outline is derived from the first synthesis at ``LANES`` = 4 (Synthesis 1,
-``runs/synthesis_lanes.rst``). Flip-flops are counted at the area of the
-``SDFH`` scan flip-flop that replaces them before placement. The table gives
-the figures.
+The outline is derived from the synthesis of run Layout 2 at ``LANES`` = 4,
+which includes the RTL changes of commits dff10bc and 2205abb. Flip-flops are
+counted at the area of the ``SDFH`` scan flip-flop that replaces them before
+placement. The table gives the figures.
 
 =======================================  ==========  ====================
 Item                                     Count       Area (um2)
 =======================================  ==========  ====================
-Standard cells                           51,755      6,767.3
-Flip-flops among them                    8,916
+Standard cells                           50,250      6,622.2
+Flip-flops among them                    8,922
 Clock gates among them                   85
-Standard cells, flip-flops as ``SDFH``               7,417.3
+Standard cells, flip-flops as ``SDFH``               7,272.6
 Macros                                   6           1,638.6
-Content                                              9,055.9
-Core at 54%                                          16,769
+Content                                              8,911.2
+Core at 54%                                          16,502
 =======================================  ==========  ====================
 
-The core area is the content divided by the starting utilization of 0.54. The
-die, with a 1.08 um margin on every side, takes the 2.2:1 aspect ratio, and
-the core's height and width are rounded to whole rows (0.27 um) and sites
-(0.054 um). This gives the core of 193.48 um x 86.67 um and the die of
-195.64 um x 88.83 um in section 7.1. The content does not include the tap,
-hold, clock-tree and repair cells that the flow adds after synthesis, so
-utilization rises through the flow (54.6% after placement).
+The core area is the content divided by the starting utilization of 0.54,
+which is 16,502.2 um2. With a 1.08 um margin on every side and the die at the
+2.2:1 aspect ratio, the core would be 86.02 um high. The height is rounded to
+the nearest whole row (319 rows of 0.27 um, 86.13 um), and the width, the core
+area over that height, to the nearest whole site (3,548 sites of 0.054 um,
+191.59 um). This gives the core of 191.59 um x 86.13 um (16,501.8 um2, 54.0%)
+and the die of 193.75 um x 88.29 um in section 7.1. The rounding leaves the
+die ratio at 2.19. The content does not include the tap, hold, clock-tree and
+repair cells that the flow adds after synthesis, so utilization rises through
+the flow (54.8% after placement and 57.8% after the clock tree in run
+Layout 2).
 
 8.6 Band sizing
 ---------------
@@ -715,24 +726,23 @@ Each band's length along the long axis is its content divided by the starting
 utilization and the core height. A band's content is the cell area of its
 units, flip-flops at scan area, plus its macro area, and the 1.1 um2 of logic
 at the top level is divided among the bands in proportion. Every band then
-starts at 54.0%. The table gives the bands of the first synthesis at
-``LANES`` = 4 and their utilization after placement, counted by cell centre
-(Placement 1, ``runs/placement_first.rst``).
+starts at 54.0%. The table gives the bands of run Layout 2 at ``LANES`` = 4
+and their utilization after placement, counted by cell centre.
 
 =======  ===================================  ===========  ==========  ==========  ==========
 Band     Units                                Content      Length      Start       Placed
 =======  ===================================  ===========  ==========  ==========  ==========
-West     index front end, request steering,   2,019 um2    43.14 um    54.0%       55.1%
+West     index front end, request steering,   2,023 um2    43.50 um    54.0%       55.1%
          tag tracker, return arbiter, two
          macros
-Middle   four accumulate lanes, pooling       4,091 um2    87.40 um    54.0%       54.5%
+Middle   four accumulate lanes, pooling       4,027 um2    86.57 um    54.0%       54.4%
          buffer, bag tracker, four macros
-East     drain                                2,946 um2    62.94 um    54.0%       54.4%
+East     drain                                2,861 um2    61.51 um    54.0%       54.9%
 =======  ===================================  ===========  ==========  ==========  ==========
 
 The floorplan script sizes the bands from the synthesized netlist on every
 run. Equal thirds of the same core would start the middle band near 73% and
-the west band near 36%, and the growth from scan, clock tree and repair
+the west band near 37%, and the growth from scan, clock tree and repair
 buffers would then fall mostly on the middle band.
 
 8.7 Cell budget
@@ -740,8 +750,9 @@ buffers would then fall mostly on the middle band.
 
 ``LANES`` was chosen from 4 and 8 as the value whose synthesized cell count
 plus a line of 4,500 hold, clock-tree and repair buffers comes nearest 50,000
-placed cells. The table gives the counts at both values (Synthesis 1,
-``runs/synthesis_lanes.rst``, and Placement 1, ``runs/placement_first.rst``).
+placed cells. The comparison comes from the first synthesis, before the RTL
+changes of commits dff10bc and 2205abb, and the table gives its counts at both
+values (run records Synthesis 1 and Placement 1).
 
 =================================  ==============  ==============
 Figure                             ``LANES`` = 8   ``LANES`` = 4
@@ -757,28 +768,28 @@ Cycles per row                     9               17
 At 8 lanes the seventeen FP32 adders (one per lane for accumulation, one per
 lane for the bias add, one for the bias sum) of about 2,070 cells each made up
 half of the cells, so 4 lanes comes nearest 50,000. The table gives the
-synthesized cells of each unit at 4 lanes.
+synthesized cells of each unit at 4 lanes on the current RTL (run Layout 2).
 
 =====================================  ========  ===========
 Unit                                   Cells     Flip-flops
 =====================================  ========  ===========
-Accumulate lanes (4)                   13,744    1,104
-Drain                                  19,518    4,091
-Bag tracker                            7,489     1,330
-Request steering                       6,068     1,258
-Return arbiter                         1,864     369
+Accumulate lanes (4)                   13,144    1,104
+Drain                                  18,630    4,091
+Bag tracker                            7,452     1,330
+Request steering                       6,086     1,258
+Return arbiter                         1,867     369
 Index front end                        1,127     231
-Tag tracker                            1,063     158
+Tag tracker                            1,062     164
 Pooling buffer                         870       374
 Top level                              12        1
-Total                                  51,755    8,916
+Total                                  50,250    8,922
 =====================================  ========  ===========
 
-The 53,488 placed instances are the synthesized cells less 2,036 instances
-removed in global placement, nearly all of them buffers taken out by its
-timing-driven repair, plus 2,961 tap and end-cap cells and 808 ``scan_en``
-buffers. Of them, 50,527 are
-outside the taps and end caps. The hold, clock-tree and repair buffers of the
+Run Layout 2 placed 52,214 instances. They are the synthesized cells plus
+2,977 tap and end-cap cells, less 1,821 instances removed by the
+timing-driven global placement, plus 808 added by the repair before detailed
+placement, which buffers the ``scan_en`` tree. Of them, 49,237 are outside
+the taps and end caps. The hold, clock-tree and repair buffers of the
 clock tree stage are not part of these counts. No logic is added to reach a
 size.
 
