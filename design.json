@@ -49,11 +49,13 @@
       "+test=random +seed=2",
       "+test=full",
       "+test=config",
-      "+test=idletag",
       "+test=reset",
       "+test=single",
       "+test=vectors",
-      "+test=special"
+      "+test=special+idletag",
+      "+test=poolreset",
+      "+test=tagreuse",
+      "+test=portstall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,6 +22,8 @@ module ebp_tb;
   // so completion order is checked only for bags three rows apart.
   localparam int ORDER_MARGIN  = 3 * ROW_CYCLES;
   localparam int LATENCY_BOUND = 17;
+  localparam int REUSE_CYCLES  = 7;
+  localparam int GAP_LIMIT     = 64;
 
   localparam logic [63:0] SENTINEL = 64'hFFFF_FFFF_FFFF_FFFF;
 
@@ -32,6 +34,7 @@ module ebp_tb;
 
   typedef struct packed {
     logic        idle;
+    logic        port;
     logic [5:0]  tag;
     logic [39:0] addr;
     logic [31:0] rec;
@@ -479,6 +482,8 @@ module ebp_tb;
   bit          post_mode;
   int          epoch;
   int          release_cycle;
+  int          reset_fall_cycle;
+  int          late_last_cycles;
   int          reset_count;
   bit          force_present;
 
@@ -528,9 +533,11 @@ module ebp_tb;
   bit          req_ready_q    [2];
   bit          req_hold       [2];
   logic [45:0] req_hold_value [2];
-  bit          tag_busy       [64];
-  int          tag_last_header[64];
+  int          tag_owed       [64];
+  int          tag_free_cycle [64];
   int          tags_in_flight;
+  int          max_rows_in_flight;
+  int          min_reuse_gap;
   int          open_bags;
   int          max_tags_in_flight;
   int          max_open_bags;
@@ -545,6 +552,17 @@ module ebp_tb;
   pending_t    ret_row     [2];
   logic [63:0] ret_word    [2];
   int          header_cycles [$];
+  bit          ret_port_open  [2];
+  bit          ret_same_port;
+  int          header_gap_pct [2];
+  int          beat_gap_pct   [2];
+  int          gap_min        [2];
+  int          gap_max        [2];
+  int          gap_left       [2];
+  bit          gap_own        [2];
+  int          beat_wait      [2];
+  int          other_stall    [2];
+  int          max_other_stall[2];
   int          idle_headers;
   int          rows_returned;
 
@@ -560,6 +578,14 @@ module ebp_tb;
   int          vectors_out;
   int          max_latency;
   int          latency_samples;
+
+  // Receiver kept running across a reset of the tile
+  bit          receiver_free;
+  int          vectors_cut;
+  int          beats_dropped;
+  int          reset_cycle_beats;
+  int          vectors_after_cut;
+  int          idx_first_after_reset;
 
   // Status
   int          err_state;
@@ -733,10 +759,14 @@ module ebp_tb;
       ret_busy[p]    = 0;
       ret_present[p] = 0;
       req_hold[p]    = 0;
+      gap_left[p]    = 0;
+      beat_wait[p]   = 0;
     end
     pending_rows.delete();
-    for (int t = 0; t < 64; t++)
-      tag_busy[t] = 0;
+    for (int t = 0; t < 64; t++) begin
+      tag_owed[t]       = 0;
+      tag_free_cycle[t] = -1000;
+    end
     tags_in_flight = 0;
     open_bags      = 0;
     epoch          = epoch + 1;
@@ -744,8 +774,11 @@ module ebp_tb;
       if (bag_epoch[b] < epoch && (bag_state[b] == BAG_OPEN || bag_state[b] == BAG_FINAL))
         bag_state[b] = BAG_ABANDONED;
     done_list.delete();
-    pool_beat = 0;
-    pool_hold = 0;
+    if (!receiver_free) begin
+      pool_beat = 0;
+      pool_hold = 0;
+    end
+    idx_first_after_reset = -1;
     if (!post_mode)
       clear_descriptors();
     post_mode   = 0;
@@ -868,8 +901,23 @@ module ebp_tb;
       bag_state[pool_bag] = BAG_OUTPUT;
       pool_beat           = 0;
       vectors_out         = vectors_out + 1;
+      if (vectors_cut > 0)
+        vectors_after_cut = vectors_after_cut + 1;
       last_vector_end     = cycle;
     end
+  endfunction
+
+  // Rows count from their request until their ninth beat has transferred
+  function automatic void check_rows_in_flight();
+    int rows;
+    rows = pending_rows.size();
+    for (int p = 0; p < 2; p++)
+      if (ret_busy[p] && !ret_row[p].idle)
+        rows = rows + 1;
+    if (rows > TAGS)
+      fail($sformatf("%0d rows in flight counting partly returned rows, more than %0d tags", rows, TAGS));
+    if (rows > max_rows_in_flight)
+      max_rows_in_flight = rows;
   endfunction
 
   function automatic void request_accept(input int port, input logic [39:0] addr, input logic [5:0] tag);
@@ -886,9 +934,17 @@ module ebp_tb;
     if (addr != rec_addr[rec])
       fail($sformatf("request on port %0d: expected address %010h, got %010h (tag %0d)",
                      port, rec_addr[rec], addr, tag));
-    if (tag_busy[tag])
-      fail($sformatf("request on port %0d reuses tag %0d while it is in flight", port, tag));
-    tag_busy[tag]  = 1;
+    if (tag_owed[tag] == 9)
+      fail($sformatf("request on port %0d reuses tag %0d before its row has returned", port, tag));
+    if (tag_owed[tag] > 0)
+      fail($sformatf("request on port %0d reuses tag %0d while its row still owes %0d of 9 beats",
+                     port, tag, tag_owed[tag]));
+    if (cycle - tag_free_cycle[tag] < REUSE_CYCLES)
+      fail($sformatf("request on port %0d reuses tag %0d %0d cycles after its last row's ninth beat, earliest %0d",
+                     port, tag, cycle - tag_free_cycle[tag], REUSE_CYCLES));
+    if (cycle - tag_free_cycle[tag] < min_reuse_gap)
+      min_reuse_gap = cycle - tag_free_cycle[tag];
+    tag_owed[tag]  = 9;
     tags_in_flight = tags_in_flight + 1;
     if (tags_in_flight > max_tags_in_flight)
       max_tags_in_flight = tags_in_flight;
@@ -902,11 +958,13 @@ module ebp_tb;
         max_open_bags = open_bags;
     end
     entry.idle     = 0;
+    entry.port     = 1'(port);
     entry.tag      = tag;
     entry.addr     = addr;
     entry.rec      = rec;
     entry.ready_at = cycle + $urandom_range(latency_max, latency_min);
     pending_rows.push_back(entry);
+    check_rows_in_flight();
   endfunction
 
   // ==========================================================================
@@ -968,7 +1026,7 @@ module ebp_tb;
       ret_beat[port] = 0;
       return;
     end
-    if (fabric_hold || pending_rows.size() == 0)
+    if (fabric_hold || !ret_port_open[port] || pending_rows.size() == 0)
       return;
     case (ret_mode)
       RET_INORDER, RET_OLDEST: begin
@@ -982,7 +1040,7 @@ module ebp_tb;
         if (!chance(ret_start_pct))
           return;
         for (int i = 0; i < pending_rows.size(); i++)
-          if (int'(pending_rows[i].ready_at) <= cycle)
+          if (int'(pending_rows[i].ready_at) <= cycle && (!ret_same_port || pending_rows[i].port == 1'(port)))
             eligible.push_back(i);
         if (eligible.size() == 0)
           return;
@@ -995,6 +1053,7 @@ module ebp_tb;
     ret_beat[port] = 0;
   endfunction
 
+  // A row keeps its tag entry until its ninth beat has transferred
   function automatic void beat_transferred(input int port);
     pending_t row;
     row = ret_row[port];
@@ -1003,25 +1062,37 @@ module ebp_tb;
                row.idle ? " idle" : $sformatf(" sample %04h", 16'(bag_sample[rec_bag[row.rec]])));
     ret_present[port] = 0;
     last_progress     = cycle;
-    if (ret_beat[port] == 0) begin
-      if (row.idle) begin
-        idle_headers     = idle_headers + 1;
+    if (row.idle) begin
+      if (ret_beat[port] == 0) begin
+        idle_headers = idle_headers + 1;
         if (err_state == ERR_LOW || err_state == ERR_RESET) begin
           err_state    = ERR_RISING;
           err_deadline = MAX_CYCLES;
         end
-      end else begin
-        tag_busy[row.tag]        = 0;
-        tag_last_header[row.tag] = cycle;
-        tags_in_flight           = tags_in_flight - 1;
-        header_cycles.push_back(cycle);
       end
-    end
-    if (!row.idle)
+    end else begin
+      if (tag_owed[row.tag] != 9 - ret_beat[port])
+        fail($sformatf("bench tag %0d owes %0d beats at beat %0d", row.tag, tag_owed[row.tag], ret_beat[port]));
+      tag_owed[row.tag] = tag_owed[row.tag] - 1;
+      if (ret_beat[port] == 0)
+        header_cycles.push_back(cycle);
+      if (ret_beat[port] == 8) begin
+        tag_free_cycle[row.tag] = cycle;
+        tags_in_flight          = tags_in_flight - 1;
+      end
       fold_beat(row.rec, ret_beat[port]);
+    end
     ret_beat[port] = ret_beat[port] + 1;
+
+    // Gaps after the header and between data beats
+    if (ret_beat[port] == 1 && header_gap_pct[port] > 0 && chance(header_gap_pct[port]))
+      gap_left[port] = $urandom_range(gap_max[port], gap_min[port]);
+    else if (ret_beat[port] > 1 && ret_beat[port] < 9 && beat_gap_pct[port] > 0 && chance(beat_gap_pct[port]))
+      gap_left[port] = $urandom_range(gap_max[port], gap_min[port]);
+
     if (ret_beat[port] == 9) begin
       ret_busy[port] = 0;
+      gap_left[port] = 0;
       if (row.idle) begin
         if (err_state == ERR_RISING && err_deadline > cycle + ERR_DEADLINE)
           err_deadline = cycle + ERR_DEADLINE;
@@ -1033,17 +1104,49 @@ module ebp_tb;
 
   function automatic void return_source(input int port);
     logic ready;
+    logic other_ready;
+    gap_own[port] = 0;
     if (!ret_present[port]) begin
       if (!ret_busy[port])
         start_row(port);
-      if (ret_busy[port] && (force_present || !chance(ret_gap_pct))) begin
-        ret_present[port] = 1;
-        if (ret_row[port].idle)
-          ret_word[port] = mix64({ret_row[port].rec, 32'(ret_beat[port])});
-        else
-          ret_word[port] = record_beat(ret_row[port].rec, ret_row[port].addr, ret_beat[port]);
+      if (ret_busy[port]) begin
+        if (gap_left[port] > 0 && !force_present) begin
+          gap_left[port] = gap_left[port] - 1;
+          gap_own[port]  = 1;
+        end else if (!force_present && chance(ret_gap_pct)) begin
+          gap_own[port] = 1;
+        end else begin
+          ret_present[port] = 1;
+          if (ret_row[port].idle)
+            ret_word[port] = mix64({ret_row[port].rec, 32'(ret_beat[port])});
+          else
+            ret_word[port] = record_beat(ret_row[port].rec, ret_row[port].addr, ret_beat[port]);
+        end
       end
     end
+
+    // Independent ports
+    // Once its header has transferred, a row's next beat is held back only by
+    // a gap of its own port, never by the state of the other port.
+    other_ready = (port == 0) ? ret1_ready : ret0_ready;
+    if (ret_busy[port] && ret_beat[port] > 0 && !ret_present[port]) begin
+      if (!gap_own[port])
+        fail($sformatf("fabric holds beat %0d of tag %0d on port %0d without a gap of its own (ret%0d_ready %0b)",
+                       ret_beat[port], ret_row[port].tag, port, 1 - port, other_ready));
+      beat_wait[port] = beat_wait[port] + 1;
+      if (beat_wait[port] > GAP_LIMIT)
+        fail($sformatf("fabric holds beat %0d of tag %0d on port %0d for %0d cycles",
+                       ret_beat[port], ret_row[port].tag, port, beat_wait[port]));
+    end else begin
+      beat_wait[port] = 0;
+    end
+    if (ret_busy[port] && ret_beat[port] > 0 && !other_ready)
+      other_stall[port] = other_stall[port] + 1;
+    else
+      other_stall[port] = 0;
+    if (other_stall[port] > max_other_stall[port])
+      max_other_stall[port] = other_stall[port];
+
     ready = (port == 0) ? ret0_ready : ret1_ready;
     if (port == 0) begin
       ret0_valid = ret_present[0];
@@ -1072,6 +1175,8 @@ module ebp_tb;
       seq_present      = 0;
       records_accepted = records_accepted + 1;
       last_progress    = cycle;
+      if (idx_first_after_reset < 0)
+        idx_first_after_reset = cycle;
     end
   endfunction
 
@@ -1105,15 +1210,48 @@ module ebp_tb;
     ret1_tag   = 6'($urandom);
     req0_ready = reset_junk;
     req1_ready = reset_junk;
-    pool_ready = reset_junk;
+    if (!receiver_free)
+      pool_ready = reset_junk;
+  endfunction
+
+  // Receiver that is not reset with the tile
+  // In the first cycle of rst_n low the tile's pool_valid still comes from
+  // before the reset, so a beat can transfer there (interface specification,
+  // section 10). The receiver takes it, then drops the vector if pool_last
+  // has not arrived. In every later cycle of rst_n low no beat may transfer.
+  function automatic void receiver_in_reset(input bit first);
+    if (first) begin
+      pool_sink();
+      if (pool_valid && pool_ready)
+        reset_cycle_beats = reset_cycle_beats + 1;
+      if (pool_beat != 0) begin
+        if (trace)
+          $display("%0d receiver drops %0d beats of sample %04h", cycle, pool_beat, pool_vec_sample);
+        vectors_cut   = vectors_cut + 1;
+        beats_dropped = beats_dropped + pool_beat;
+        pool_beat     = 0;
+      end
+      pool_hold = 0;
+      return;
+    end
+    pool_ready = chance(pool_ready_pct);
+    if (pool_valid && pool_ready)
+      fail($sformatf("pooled beat transferred with rst_n low (sample %04h, pool_last %0b)", pool_sample, pool_last));
   endfunction
 
   function automatic void tick();
     cycle = cycle + 1;
 
     // Ready and valid outputs around reset
-    if (cycle >= 3 && (!rst_history[0] || !rst_history[1]))
+    // pool_last follows the registered reset, so it is checked from the
+    // second cycle after rst_n falls.
+    if (cycle >= 3 && (!rst_history[0] || !rst_history[1])) begin
       check_quiet_outputs("in reset");
+      if (pool_last && cycle >= reset_fall_cycle + 2)
+        fail("pool_last high in reset");
+      if (pool_last)
+        late_last_cycles = late_last_cycles + 1;
+    end
     if (cycle >= 3 && rst_history[0] && rst_history[1] && !rst_history[2] &&
         !(idx_ready && ret0_ready && ret1_ready))
       fail("idx_ready, ret0_ready and ret1_ready not all high in the second cycle after reset");
@@ -1122,8 +1260,12 @@ module ebp_tb;
     rst_history[2] = rst_history[1];
     rst_history[1] = rst_history[0];
     if (reset_hold > 0) begin
-      if (rst_n)
+      if (receiver_free)
+        receiver_in_reset(rst_n);
+      if (rst_n) begin
+        reset_fall_cycle = cycle;
         models_reset();
+      end
       rst_n          = 1'b0;
       rst_history[0] = 1'b0;
       reset_hold     = reset_hold - 1;
@@ -1214,14 +1356,15 @@ module ebp_tb;
 
   // A tag counts as in flight from the cycle it is loaded into a request
   // register, before the bench sees it. Rows with an idle tag are therefore
-  // sent only when every record has been requested, on a tag free for 40 cycles.
+  // sent only when every record has been requested, on a tag whose last row
+  // ended 40 cycles ago.
   function automatic int quiet_tag();
     int start;
     start = $urandom_range(63);
     for (int i = 0; i < 64; i++) begin
       int t;
       t = (start + i) % 64;
-      if (!tag_busy[t] && cycle - tag_last_header[t] > 40)
+      if (tag_owed[t] == 0 && cycle - tag_free_cycle[t] > 40)
         return t;
     end
     return -1;
@@ -1287,6 +1430,12 @@ module ebp_tb;
     ret_gap_pct      = $urandom_range(30);
     ret_start_pct    = 30 + $urandom_range(70);
     pool_ready_pct   = 40 + $urandom_range(60);
+    for (int p = 0; p < 2; p++) begin
+      header_gap_pct[p] = $urandom_range(50);
+      beat_gap_pct[p]   = $urandom_range(10);
+      gap_min[p]        = 1;
+      gap_max[p]        = 2 + $urandom_range(14);
+    end
   endfunction
 
   // ==========================================================================
@@ -1589,7 +1738,7 @@ module ebp_tb;
         int count_before;
         first = quiet_tag();
         if (first >= 0) begin
-          tag_last_header[first] = cycle;
+          tag_free_cycle[first] = cycle;
           second = quiet_tag();
           if (second < 0)
             second = first;
@@ -1771,17 +1920,195 @@ module ebp_tb;
     wait_drained(20000);
   endtask
 
+  task automatic cut_vector(input int beats, input bit hold, input bit ready_first, input int length,
+                            input bit last_vector);
+    int start;
+    int bag;
+    int vectors_before;
+
+    // A few whole vectors since the last reset, then the next one is cut
+    start          = cycle;
+    vectors_before = vectors_out;
+    while (vectors_out < vectors_before + 3 || pool_beat != beats ||
+           (last_vector && !(all_requested() && live_bags() == 1))) begin
+      if (cycle - start > 3000)
+        fail($sformatf("no vector reached beat %0d to be cut by a reset", beats));
+      @(negedge clk);
+    end
+
+    // Hold the next beat, so that it is valid in the first cycle of reset
+    if (hold) begin
+      pool_force_low = 1;
+      wait_cycles(4);
+      if (!pool_valid)
+        fail($sformatf("pooled beat %0d not waiting before the reset", beats));
+      pool_force_low = !ready_first;
+    end
+
+    // Traffic behind the reset, presented in the first cycle after it
+    reset_prepare();
+    configure_all(1);
+    for (int i = 0; i < 8; i++)
+      bag = push_bag($urandom_range(15), 1 + $urandom_range(3));
+    request_reset(length);
+    pool_force_low = 0;
+    wait_cycles(4);
+    if (idx_first_after_reset != release_cycle + 2)
+      fail($sformatf("first index record after reset transferred in cycle %0d, not %0d",
+                     idx_first_after_reset, release_cycle + 2));
+  endtask
+
+  task automatic run_poolreset();
+    int bag;
+    idx_valid_pct    = 100;
+    req_ready_pct[0] = 100;
+    req_ready_pct[1] = 100;
+    ret_mode         = RET_RANDOM;
+    ret_start_pct    = 100;
+    latency_min      = 1;
+    latency_max      = 6;
+    pool_ready_pct   = 100;
+    data_mode        = DATA_GENERAL;
+    nonzero_bias     = 1;
+    receiver_free    = 1;
+    configure_all(1);
+    for (int i = 0; i < 8; i++)
+      bag = push_bag($urandom_range(15), 1 + $urandom_range(3));
+
+    // Beats 0 to 2 in, beat 3 held back by the receiver, one-cycle reset
+    cut_vector(3, 1, 0, 1, 0);
+    // Beat 3 transfers in the first cycle of reset and is dropped with the rest
+    cut_vector(3, 1, 1, 3, 0);
+    // The pool_last beat of the only vector left transfers in the first cycle
+    // of reset, and the vector is kept. Nothing is loaded behind it, so only
+    // the reset clears pool_last.
+    cut_vector(7, 1, 1, 2, 1);
+    // Beat 6 transfers in the first cycle of reset, beat 7 is loaded behind it
+    cut_vector(6, 1, 1, 1, 0);
+    // Cut wherever the next beat is, with pool_ready high throughout the reset
+    cut_vector(1, 0, 1, 4, 0);
+    // The receiver's pool_ready toggles during the reset
+    pool_ready_pct = 50;
+    cut_vector(5, 0, 1, 2, 0);
+    pool_ready_pct = 100;
+
+    wait_drained(20000);
+    if (vectors_cut != 5)
+      fail($sformatf("%0d vectors cut by reset, 5 planned", vectors_cut));
+    if (reset_cycle_beats < 3)
+      fail($sformatf("only %0d pooled beats transferred in a first cycle of reset", reset_cycle_beats));
+    if (vectors_after_cut < 20)
+      fail($sformatf("only %0d vectors after the first cut", vectors_after_cut));
+    $display("poolreset: %0d vectors cut (%0d beats dropped), %0d beats in first reset cycles, %0d complete vectors after the first cut, pool_last high without pool_valid in %0d cycles after rst_n fell",
+             vectors_cut, beats_dropped, reset_cycle_beats, vectors_after_cut, late_last_cycles);
+  endtask
+
+  task automatic run_tagreuse();
+    int bag;
+    idx_valid_pct    = 100;
+    req_ready_pct[0] = 100;
+    req_ready_pct[1] = 100;
+    ret_mode         = RET_RANDOM;
+    ret_start_pct    = 100;
+    ret_gap_pct      = 5;
+    latency_min      = 1;
+    latency_max      = 12;
+    pool_ready_pct   = 100;
+    data_mode        = DATA_EXACT;
+    for (int p = 0; p < 2; p++) begin
+      header_gap_pct[p] = (p == 0) ? 100 : 70;
+      beat_gap_pct[p]   = 30;
+      gap_min[p]        = 3;
+      gap_max[p]        = 12;
+    end
+    configure_all(1);
+
+    // Every tag and slot taken with the rows held back
+    fabric_hold = 1;
+    for (int t = 0; t < 16; t++)
+      bag = push_bag(t, 4);
+    for (int i = 0; i < 30; i++)
+      bag = push_bag($urandom_range(15), 3 + $urandom_range(5));
+    wait_in_flight(64, 16, 1500);
+    wait_cycles(40);
+    if (tags_in_flight != TAGS)
+      fail($sformatf("%0d tags in flight with the rows held, expected %0d", tags_in_flight, TAGS));
+
+    // Rows return with gaps while freed tags are taken again at once
+    fabric_hold = 0;
+    wait_drained(20000);
+    if (min_reuse_gap > 40)
+      fail($sformatf("no tag was requested again within 40 cycles of its ninth beat (closest %0d)", min_reuse_gap));
+    $display("tagreuse: %0d rows, at most %0d rows in flight, closest reuse %0d cycles after the ninth beat",
+             rows_returned, max_rows_in_flight, min_reuse_gap);
+  endtask
+
+  // A fabric that fed both return ports from one shared queue would deadlock
+  // here, because the held row's next beat would wait behind beats for the
+  // stalled port. The interface specification (section 5) forbids such a
+  // fabric, so the model's port drivers stay independent once a header is in.
+  task automatic run_portstall();
+    int bag;
+    int slow;
+    int busy;
+    int start;
+    idx_valid_pct    = 100;
+    req_ready_pct[0] = 100;
+    req_ready_pct[1] = 100;
+    ret_mode         = RET_RANDOM;
+    ret_same_port    = 1;
+    ret_start_pct    = 100;
+    ret_gap_pct      = 0;
+    latency_min      = 1;
+    latency_max      = 1;
+    pool_ready_pct   = 100;
+    data_mode        = DATA_EXACT;
+    for (int t = 0; t < 16; t++)
+      push_config(t, t / 8, 16'($urandom), 40'(random64()));
+
+    for (int round = 0; round < 4; round++) begin
+      slow = round % 2;
+      busy = 1 - slow;
+      ret_port_open[0] = 0;
+      ret_port_open[1] = 0;
+      bag = push_bag(8 * slow + $urandom_range(7), 2);
+      for (int i = 0; i < 4; i++)
+        bag = push_bag(8 * busy + $urandom_range(7), 2 + $urandom_range(3));
+      wait_requested(2000);
+
+      // Long gaps on the slow port, none on the busy one
+      header_gap_pct[slow] = 100;
+      beat_gap_pct[slow]   = 100;
+      gap_min[slow]        = 15;
+      gap_max[slow]        = 40;
+      header_gap_pct[busy] = 0;
+      beat_gap_pct[busy]   = 0;
+      max_other_stall      = '{0, 0};
+
+      // The slow row takes the arbiter first, then the busy port fills up
+      ret_port_open[slow] = 1;
+      start = cycle;
+      while (!(ret_busy[slow] && ret_beat[slow] > 0)) begin
+        if (cycle - start > 200)
+          fail($sformatf("no header on port %0d", slow));
+        @(negedge clk);
+      end
+      wait_cycles(4);
+      ret_port_open[busy] = 1;
+      wait_drained(4000);
+      if (max_other_stall[slow] < 100)
+        fail($sformatf("ret%0d_ready low for only %0d cycles in a row during a row on port %0d",
+                       busy, max_other_stall[slow], slow));
+      $display("portstall: ret%0d_ready low for %0d cycles in a row while a row on port %0d went on",
+               busy, max_other_stall[slow], slow);
+    end
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
 
-  task automatic finish_run();
-    int window_start;
-    int window_end;
-    int span;
-    int hundredths;
-
-    // Nothing more may leave
+  task automatic settle_run();
     wait_cycles(60);
     if (pool_valid || req0_valid || req1_valid)
       fail("output valid after every bag was drained");
@@ -1790,6 +2117,16 @@ module ebp_tb;
     for (int b = 0; b < bag_count; b++)
       if (bag_epoch[b] == epoch && bag_state[b] != BAG_OUTPUT)
         fail($sformatf("bag of sample %04h never left", 16'(bag_sample[b])));
+  endtask
+
+  task automatic finish_run();
+    int window_start;
+    int window_end;
+    int span;
+    int hundredths;
+
+    // Nothing more may leave
+    settle_run();
 
     if (test_name == "workload") begin
       window_start = 30;
@@ -1810,14 +2147,64 @@ module ebp_tb;
         fail($sformatf("latency %0d cycles, bound %0d", max_latency, LATENCY_BOUND));
     end
     $display("FIGURE cycles %0d", cycle);
-    $display("%s: %0d bags, %0d rows, %0d vectors, %0d idle rows, %0d resets, max %0d tags and %0d bags in flight, %0d cycles, %0t",
+    $display("%s: %0d bags, %0d rows, %0d vectors, %0d idle rows, %0d resets, max %0d tags, %0d rows and %0d bags in flight, %0d cycles, %0t",
              test_name, bag_count, rows_returned, vectors_out, idle_headers, reset_count,
-             max_tags_in_flight, max_open_bags, cycle, $time);
+             max_tags_in_flight, max_rows_in_flight, max_open_bags, cycle, $time);
     $display("BENCH PASS");
     $finish;
   endtask
 
+  function automatic void default_knobs();
+    strict_order     = 0;
+    idx_valid_pct    = 100;
+    req_ready_pct[0] = 100;
+    req_ready_pct[1] = 100;
+    ret_gap_pct      = 0;
+    ret_start_pct    = 100;
+    latency_min      = 1;
+    latency_max      = 1;
+    pool_ready_pct   = 100;
+    pool_stall_until = 0;
+    pool_force_low   = 0;
+    fabric_hold      = 0;
+    seq_pause        = 0;
+    reset_junk       = 0;
+    ret_mode         = RET_RANDOM;
+    ret_same_port    = 0;
+    data_mode        = DATA_EXACT;
+    nonzero_bias     = 0;
+    receiver_free    = 0;
+    for (int p = 0; p < 2; p++) begin
+      ret_port_open[p]  = 1;
+      header_gap_pct[p] = 0;
+      beat_gap_pct[p]   = 0;
+      gap_min[p]        = 1;
+      gap_max[p]        = 1;
+    end
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":  run_workload();
+      "random":    run_random();
+      "full":      run_full();
+      "config":    run_config();
+      "idletag":   run_idletag();
+      "reset":     run_reset();
+      "single":    run_single();
+      "vectors":   begin strict_order = 1; run_vectors(); end
+      "special":   begin strict_order = 1; run_special(); end
+      "poolreset": run_poolreset();
+      "tagreuse":  run_tagreuse();
+      "portstall": run_portstall();
+      default:     fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
+    string steps [$];
+    int    from;
+
     // Quiet ports and initial reset
     rst_n       = 1'b0;
     scan_en     = 1'b0;
@@ -1847,26 +2234,13 @@ module ebp_tb;
     data_salt     = random64();
     sample_offset = $urandom_range(65535);
     cycle              = 0;
-    strict_order       = 0;
-    idx_valid_pct      = 100;
-    req_ready_pct[0]   = 100;
-    req_ready_pct[1]   = 100;
-    ret_gap_pct        = 0;
-    ret_start_pct      = 100;
-    latency_min        = 1;
-    latency_max        = 1;
-    pool_ready_pct     = 100;
-    pool_stall_until   = 0;
-    pool_force_low     = 0;
-    fabric_hold        = 0;
-    seq_pause          = 0;
-    reset_junk         = 0;
-    ret_mode           = RET_RANDOM;
-    data_mode          = DATA_EXACT;
-    nonzero_bias       = 0;
+    default_knobs();
+    idx_first_after_reset = -1;
     post_mode          = 0;
     epoch              = 0;
     release_cycle      = 0;
+    reset_fall_cycle   = 0;
+    late_last_cycles   = 0;
     reset_count        = 0;
     force_present      = 0;
     bag_count          = 0;
@@ -1878,6 +2252,8 @@ module ebp_tb;
     tags_in_flight     = 0;
     open_bags          = 0;
     max_tags_in_flight = 0;
+    max_rows_in_flight = 0;
+    min_reuse_gap      = MAX_CYCLES;
     max_open_bags      = 0;
     idle_headers       = 0;
     rows_returned      = 0;
@@ -1892,6 +2268,10 @@ module ebp_tb;
     vectors_out        = 0;
     max_latency        = 0;
     latency_samples    = 0;
+    vectors_cut        = 0;
+    beats_dropped      = 0;
+    reset_cycle_beats  = 0;
+    vectors_after_cut  = 0;
     err_state          = ERR_RESET;
     err_deadline       = 0;
     err_low_from       = 0;
@@ -1907,10 +2287,15 @@ module ebp_tb;
       ret_beat[p]       = 0;
       ret_row[p]        = '0;
       ret_word[p]       = '0;
+      gap_left[p]       = 0;
+      gap_own[p]        = 0;
+      beat_wait[p]      = 0;
+      other_stall[p]    = 0;
     end
+    max_other_stall = '{0, 0};
     for (int t = 0; t < 64; t++) begin
-      tag_busy[t]        = 0;
-      tag_last_header[t] = -1000;
+      tag_owed[t]       = 0;
+      tag_free_cycle[t] = -1000;
     end
     clear_descriptors();
 
@@ -1918,18 +2303,22 @@ module ebp_tb;
     while (reset_hold > 0 || !rst_n)
       @(negedge clk);
 
-    case (test_name)
-      "workload": run_workload();
-      "random":   run_random();
-      "full":     run_full();
-      "config":   run_config();
-      "idletag":  run_idletag();
-      "reset":    run_reset();
-      "single":   run_single();
-      "vectors":  begin strict_order = 1; run_vectors(); end
-      "special":  begin strict_order = 1; run_special(); end
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Tests joined by '+' run in turn, each from a reset
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == "+") begin
+        steps.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    foreach (steps[i]) begin
+      if (i > 0) begin
+        settle_run();
+        default_knobs();
+        request_reset(2);
+      end
+      run_test(steps[i]);
+    end
     finish_run();
   end
 
