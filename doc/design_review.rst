@@ -90,7 +90,7 @@ recorded run yet are marked as planned.
        active.
      - ``+test=reset`` (reset in mid-traffic with every descriptor and slot in
        use, then tables read as unconfigured), four-state simulation (Icarus)
-       after reset and gate-level testbench runs in sign-off, both planned
+       after reset, and the gate-level testbench runs of sign-off
    * - DR-6
      - The tile is reset alone with 64 tags in flight. An old row arrives
        after reset with a tag that has been issued again and is summed into
@@ -123,8 +123,8 @@ recorded run yet are marked as planned.
        ``scan_en`` and the ``rst_n`` port, so both are low during shift and
        while ``rst_n`` is low, also from a random power-up state. Functional
        operation after shift starts with a reset of at least two cycles.
-     - Scan shift simulation through every chain with the macro models,
-       planned for the first full layout pass
+     - Scan shift simulation through every chain with the macro models on
+       the routed database
    * - DR-9
      - At 0.11 um2 a cell, 50,000 cells give 5,500 um2, but scan flip-flops at
        0.3645 um2 leave less than a NAND2x1 for each other cell. A realistic
@@ -169,7 +169,11 @@ recorded run yet are marked as planned.
        released tag reaches a request port no earlier than the seventh cycle
        after the ninth beat transfers (interface specification,
        section 11.2).
-     - ``+test=tagreuse``, planned
+     - ``+test=tagreuse`` (all 64 tags in flight, gaps after headers and
+       between beats), and the fabric model's check in every run, which
+       fails on a request for a tag whose row still owes beats or on more
+       than 64 rows in flight. It failed on the RTL before the change
+       (commit b100f29) and passes from commit 2205abb.
    * - DR-13
      - A reset asserted between the beats of a pooled vector cuts the vector.
        An interaction engine that is not reset with the tile and keeps the
@@ -181,8 +185,9 @@ recorded run yet are marked as planned.
        ``pool_valid`` low in reset and starts the next vector at beat 0. The
        integration notes (section 3) require the receiver to be reset with
        the tile or to drop a vector without ``pool_last``.
-     - ``+test=poolreset`` with a receiver model that follows the rule and is
-       not reset with the tile, planned
+     - ``+test=poolreset`` (five cuts between and at pooled beats, with a
+       receiver model that follows the rule and is not reset with the tile),
+       passing at commit cf7eaa1
    * - DR-14
      - The arbiter keeps one return port from a row's header to its ninth
        beat, and the other port's ready falls once its two-entry skid buffer
@@ -196,7 +201,10 @@ recorded run yet are marked as planned.
        integration notes, section 4). The deadlock argument of the design
        specification (section 2.4) includes the dependency between the
        return ports.
-     - ``+test=portstall``, planned
+     - ``+test=portstall`` (one return port stalled for over 200 cycles
+       while the other delivers a row with long gaps), and the fabric
+       model's assertion that a started row never waits on the other port,
+       passing at commit cf7eaa1
    * - DR-15
      - The specification let the next row be granted once the eighth data beat
        was taken. At 4 lanes that beat is still in the arbiter register for its

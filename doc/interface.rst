@@ -288,7 +288,8 @@ system rule that makes this safe in section 3.
 If ``rst_n`` is low in cycle t while a pooled vector is leaving, the block
 stops sending that vector and does not complete it. ``pool_valid`` is low from
 cycle t+1 until the first vector after reset is ready, and ``pool_last`` is 0
-in reset. The beats that transferred up to cycle t have reached the receiver,
+from cycle t+2. In cycle t+1 ``pool_last`` can still be 1 from a beat 7
+loaded in cycle t, with ``pool_valid`` low. The beats that transferred up to cycle t have reached the receiver,
 and the rest are discarded. The first vector after reset starts at beat 0. A
 receiver that is not reset with the block must therefore drop a vector whose
 beat with ``pool_last`` it has not received when reset is asserted

@@ -411,7 +411,7 @@ reaches every gated register, including the descriptors and the slot table.
 
 A pooled vector that is leaving the east port when ``rst_n`` falls is cut.
 ``pool_valid`` falls with the other valid outputs and stays low through the
-reset, ``pool_last`` is held at 0, and the output FIFO and its beat count are
+reset, ``pool_last`` is 0 from the second cycle of reset, and the output FIFO and its beat count are
 cleared, so the first vector after reset starts at beat 0. The beats already
 transferred are not recalled. The interaction engine must therefore either be
 reset with the tile or drop a vector whose ``pool_last`` it has not received
@@ -793,6 +793,36 @@ the taps and end caps. The hold, clock-tree and repair buffers of the
 clock tree stage are not part of these counts. No logic is added to reach a
 size.
 
+8.8 Setup margin per stage
+--------------------------
+
+Each stage of the flow may lose some setup WNS at SS in mode ``func`` to the
+next, and the flow is planned so that the losses of all stages fit in the
+slack that synthesis leaves. The margins are derived from what changes
+between the stages, and the table gives them with the losses of run Layout 2
+up to global route.
+
+================  ===========  ==========================================================  ================
+Stage             Margin       What the next stage adds                                    Layout 2 loss
+================  ===========  ==========================================================  ================
+Synthesis         25 ps        ``SDFH`` scan flip-flops in place of the mapped flip-flops  11.9 ps
+                               (about 18 ps of clock-to-output and setup on one path)
+Floorplan         30 ps        wire load of the placed netlist, partly recovered by        8.5 ps
+                               repair (3% of the period)
+Placement         20 ps        propagated clocks with about 60 ps of skew at SS, against   1.7 ps
+                               the ideal clock with its 28 ps uncertainty
+Clock tree        15 ps        global-route parasitics in place of placement estimates     none
+Global route      15 ps        extracted parasitics of the routed wires                    (detailed route)
+Detailed route    10 ps        the sign-off timer on the same extraction, one corner at    (sign-off)
+                               a time
+================  ===========  ==========================================================  ================
+
+The margins add up to 115 ps, 12% of the 943 ps period. Synthesis gives +27.2
+ps at SS with ideal clocks and no wires (run Layout 2), so the plan relies on
+repair at placement, after the tree and at global route to win back most of
+each loss. The check ``make stage-margins`` reads every stage's summary and
+the sign-off report and fails when a loss exceeds its margin (section 9).
+
 9. Sign-off
 ===========
 
@@ -821,6 +851,10 @@ Floorplan and scan targets       the placed design keeps the outline ratio, the 
                                  flip-flop on one of the eight chains
 Clock insertion delay and skew   reported for each corner, and the register-level
                                  effect is judged by the setup and hold checks
+Setup margin per stage           the setup WNS lost from each stage to the next, up to the
+                                 sign-off run, stays within the margin of section 8.8
+Layer RC correlation             with the fitted layer RC, estimated and extracted delays of
+                                 the worst 500 setup paths agree within 10% for at least 90%
 ===============================  ===========================================================
 
 Until the block signs off, each miss stands in ``signoff/pending`` with its
