@@ -44,6 +44,7 @@ ci:
 # The whole sign-off: every stage to the GDS, the command with every check,
 # then the project's own checks. It takes hours and runs outside CI.
 signoff: layout
+	$(MAKE) --no-print-directory views layout-picture
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory check-floorplan clock-report CHECK_ODB=$(EBP_FINAL)/ebp_final.odb

@@ -379,6 +379,23 @@ Typical corner           ASAP7 TT            0.70 V, 25 C, power and IR drop
 There are no asynchronous clocks and no clock-domain crossings. Port budgets
 are derived in section 8.1.
 
+The clock tree is built on M5 and above from the LVT buffers, with the
+register-file clock pins on the register tree. The table gives its targets,
+which the clock report checks on the routed database. Insertion is the mean
+arrival at the register clock pins, skew is their spread, and the macro
+offset is the mean arrival at the macro clock pins less that of the
+registers. Run Layout 2 gave 397 ps, 62 ps and 4 ps at SS after global
+route, and 221 ps, 48 ps and 4 ps at FF, so the targets leave about 50 ps of
+insertion and 12 to 18 ps of skew.
+
+=====================  ==========  ==========
+Figure                 SS          FF
+=====================  ==========  ==========
+Insertion delay        450 ps      --
+Skew                   80 ps       60 ps
+Macro offset           20 ps       20 ps
+=====================  ==========  ==========
+
 5.2 Reset
 ---------
 

@@ -8,7 +8,7 @@ EBP_BACKEND := $(EBP_COMMON) $(EBP_FLOW_DIR)/scripts/backend.tcl $(EBP_OBJECTS)/
 
 BACKEND_VARIABLES := FILL_CELLS RCX_RULES GDS_FILES KLAYOUT_TECH_FILE
 
-.PHONY: cts grt route final gds layout views clock-report backend-report backend-clean
+.PHONY: cts grt route final gds layout views layout-picture clock-report backend-report backend-clean
 
 # ---------------------------------------------------------------- platform files
 
@@ -126,3 +126,11 @@ $(EBP_VIEWS)/ebp.lef: $(EBP_VIEWS)/ebp_slow.lib
 $(EBP_VIEWS)/ebp.gds: $(EBP_FINAL)/ebp_final.gds
 	@mkdir -p $(EBP_VIEWS)
 	cp $< $@
+
+# ---------------------------------------------------------------- routed picture
+
+layout-picture: $(EBP_REPORTS)/6_final.png
+
+$(EBP_REPORTS)/6_final.png: $(EBP_FINAL)/ebp_final.gds $(EBP_FLOW_DIR)/scripts/layout_picture.py
+	cd $(EBP_ROOT) && $(KLAYOUT) -zz -r $(EBP_FLOW_DIR)/scripts/layout_picture.py \
+	  -rd gds=$(EBP_FINAL)/ebp_final.gds -rd out=$@

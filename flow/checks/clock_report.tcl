@@ -63,7 +63,7 @@ proc clock_arrival_report {file} {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
       set port [$pin liberty_port]
-      if {$port ne "NULL" && [get_property $port is_register_clock]} {
+      if {$port ne "NULL" && [get_property $port is_clock]} {
         lappend pins macro $pin
       }
     }
@@ -136,8 +136,30 @@ if {[catch {ord::get_db_block} loaded] || $loaded eq "NULL"} {
     estimate_parasitics -placement
   }
   set name [file rootname [file tail $::env(CHECK_ODB)]]
-  if {[catch {clock_arrival_report [file join $::reports_dir ${name}_clock.rpt]} message]} {
-    puts "FAIL  $message"
+  if {[catch {clock_arrival_report [file join $::reports_dir ${name}_clock.rpt]} figures]} {
+    puts "FAIL  $figures"
+    exit 1
+  }
+
+  # Tree targets of the design specification, section 5.1
+  set limits {
+    clock_insertion_slow_ps    450
+    clock_skew_slow_ps         80
+    clock_skew_fast_ps         60
+    macro_clock_offset_slow_ps 20
+    macro_clock_offset_fast_ps 20
+  }
+  set failures 0
+  foreach {figure limit} $limits {
+    set value [dict get $figures $figure]
+    set ok [expr {abs($value) <= $limit}]
+    puts [format "%-4s  %-28s %8.1f ps, limit %s ps" [expr {$ok ? "PASS" : "FAIL"}] $figure $value $limit]
+    if {!$ok} {
+      incr failures
+    }
+  }
+  if {$failures} {
+    puts "FAIL  clock report for $name: $failures figures over their limits"
     exit 1
   }
   puts "PASS  clock report for $name"

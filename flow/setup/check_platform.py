@@ -109,6 +109,17 @@ def compare_make(stock, generated):
     ok = ok and (SLVT_ALLOWED or "SLVT" not in flavours)
     report(ok, "VT_LIST", f"{flavours} (SLVT {'allowed under a cap' if SLVT_ALLOWED else 'excluded'})")
 
+    # No file or cell of a flavour outside the list, in any variable
+    short = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
+    permitted = set(flavours) | {short[vt] for vt in flavours if vt in short}
+    strays = []
+    for name in names:
+        for token in after[name]:
+            tags = re.findall(r"_(LVT|RVT|SLVT)_", token) + re.findall(r"_75t_(SL|L|R)\b", token) + \
+                re.findall(r"_28_(SL|L|R)_", token)
+            strays += [f"{name}: {token}" for tag in tags if tag not in permitted]
+    report(not strays, "flavour files", f"outside {flavours}: {strays[:3]}" if strays else f"only {flavours}")
+
     judged = {"DONT_USE_CELLS", "MIN_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER", "MAX_ROUTING_LAYER",
               "MACRO_PLACE_HALO", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "ABC_LOAD_IN_FF",
               "VT_LIST", "PRIMARY_VT", "PRIMARY_VT_TAG", "OTHER_VT"}
