@@ -26,8 +26,9 @@ unit:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SO_OUT)/bench
 
+# Coverage joined the function checks at the RTL freeze
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(SO_OUT)/mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SO_OUT)/mutants
 
 early: $(EBP_RESULTS)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(EBP_RESULTS)/3_place.odb --out $(SO_OUT)/early

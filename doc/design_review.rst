@@ -133,8 +133,8 @@ recorded run yet are marked as planned.
      - high
      - The outline is derived from the synthesized area with flip-flops at
        scan area, 7,272.6 um2 of cells and 1,638.6 um2 of macros, which gives
-       a core of 16,502 um2 (die 193.75 um x 88.29 um) at 54.0%. It is the
-       candidate for RTL freeze.
+       a core of 16,502 um2 (die 193.75 um x 88.29 um) at 54.0%. This
+       outline is frozen with the RTL at commit 2205abb.
      - run Layout 2 for the area and the starting utilization of 54.0%
    * - DR-10
      - With equal thirds, the middle band holds the four pooling macros and

@@ -104,9 +104,8 @@ rule and the fabric's rules 5 and 7 (design specification, section 2.4).
 =======================
 
 The tile is a rectangle of 193.75 um x 88.29 um (run Layout 2) with its long
-axis from west to east. This outline is the candidate for RTL freeze and has
-not yet been declared frozen, so it can still change with the synthesized
-area (design specification, section 8.5).
+axis from west to east. The outline is frozen with the RTL at commit 2205abb
+(design specification, sections 7.1 and 8.5).
 
 The index, request, return, clock, reset, scan enable and scan input pins are
 on the west edge (317 pins), and the pooled output, ``err_tag`` and scan

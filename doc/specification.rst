@@ -493,13 +493,16 @@ operation after shift starts with a reset.
 7.1 Outline and bands
 ---------------------
 
-The outline is a rectangle with the long axis from west to east. At the
-current RTL the floorplan uses a die of 193.75 um x 88.29 um, a ratio of 2.19,
-and the core, inset by 1.08 um on every side, is 191.59 um x 86.13 um
-(16,502 um2, run Layout 2). The core starts at 54.0%
-utilization, counting standard cells at the area of their scan flip-flops and
-macros against the core area. The outline is derived in section 8.5. It is the
-candidate for RTL freeze and has not yet been declared frozen.
+The outline is a rectangle with the long axis from west to east. The die is
+193.75 um x 88.29 um (17,106 um2), a ratio of 2.19, and the core, inset by
+1.08 um on every side, is 191.59 um x 86.13 um (16,502 um2, run Layout 2).
+The core starts at 54.0% utilization, counting standard cells at the area of
+their scan flip-flops and macros against the core area. The outline is
+derived in section 8.5.
+
+The RTL is frozen at commit 2205abb, and the outline above is frozen with it.
+The floorplan check fails on any other die. After the freeze, an RTL change
+needs a reason from a report, a review or a failing test.
 
 The floorplan follows the data flow in three bands across the long axis. Each
 band is sized by its own cell and macro area so that all three start at the

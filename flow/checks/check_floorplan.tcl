@@ -11,6 +11,7 @@ set target(utilization) 54.0
 set target(utilization_tolerance) 3.0
 set target(aspect) 2.2
 set target(aspect_tolerance) 0.1
+set target(die) {193.75 88.29}
 set target(pin_layers) {M4 M6}
 set target(signal_layers) {M2 M7}
 set target(supply_pin_layer) M9
@@ -63,6 +64,11 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set ratio [expr {double([$die dx]) / [$die dy]}]
 item [expr {abs($ratio - $target(aspect)) <= $target(aspect_tolerance)}] "outline ratio" \
   [format "%.3f (%.2f x %.2f um)" $ratio [um [$die dx]] [um [$die dy]]]
+
+# The outline frozen with the RTL
+lassign $target(die) frozen_width frozen_height
+item [expr {abs([um [$die dx]] - $frozen_width) < 0.005 && abs([um [$die dy]] - $frozen_height) < 0.005}] \
+  "frozen outline" [format "%.2f x %.2f um, frozen %.2f x %.2f um" [um [$die dx]] [um [$die dy]] $frozen_width $frozen_height]
 
 # Starting utilization counts the synthesized cells at scan-flop area and
 # the macros against the core

@@ -43,6 +43,15 @@ yet. The table gives each target against the latest measured result.
 | Estimated against extracted delay | within 10% for 90% of the worst 500 paths | 500 of 500 (100%) with the fitted layer RC; 99.6% with the platform's | Layer RC fit (`runs/rc_fit.rst`) | 398d769 |
 | Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 10 of 10 runs; coverage pass; mutants 27 of 30 and 19 of 20 | `signoff run --only design,bench,coverage,mutants` | dff10bc |
 
+## RTL freeze
+
+The RTL is frozen at commit 2205abb, with the outline that 54% starting
+utilization gives at that RTL: die 193.75 um x 88.29 um (17,106 um2), core
+191.59 um x 86.13 um (16,502 um2), ratio 2.19 (run Layout 2). The floorplan
+check fails on any other die. An RTL change after the freeze needs a reason
+from a report, a review or a failing test. Coverage runs in CI from the
+freeze on.
+
 ## Tools
 
 The project needs the machine's EDA installation: Yosys with `read_slang`,
