@@ -47,10 +47,10 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=full",
+      "+test=full+identity",
       "+test=config",
       "+test=reset",
-      "+test=single",
+      "+test=single+rowswitch",
       "+test=vectors",
       "+test=special+idletag",
       "+test=poolreset",

@@ -68,8 +68,10 @@ recorded run yet are marked as planned.
        cycles at 8 lanes and 51 at 4.
      - ``+test=workload`` (back-to-back single-row bags,
        ``bench_row_cycles`` = 17 at 4 lanes, goal ``row_cycles_over_plan``
-       at 0), ``+test=full`` (24 pooled beats in the 26 cycles after a long
-       ``pool_ready`` stall)
+       at 0), ``+test=full+identity`` (the ``identity`` part sends at least 24
+       pooled beats in the 26 cycles after a long ``pool_ready`` stall with
+       three vectors waiting; the ``full`` part finishes only one bag in its
+       stall, so its own burst check does not apply)
    * - DR-4
      - At 7 lanes one buffer word is read in two successive cycles, and the
        second write-back restores an element read before the first write,
@@ -218,9 +220,11 @@ recorded run yet are marked as planned.
        (section 2.4) and the interface specification (section 11.4) now state
        this row boundary.
      - ``+test=workload`` (back-to-back rows, ``bench_row_cycles`` = 17).
-       ``+test=rowswitch`` (back-to-back rows on alternate ports with
-       different scales), planned. In the runs of DR-16 (ten runs of seven
-       tests) no two live grants were closer than 17 cycles.
+       ``+test=single+rowswitch``, whose ``rowswitch`` part returns
+       back-to-back rows on alternate ports, each with its own scale and
+       bias, checks every element of every vector exactly and fails when two
+       grants seen at the return ports are fewer than 17 cycles apart (all
+       were exactly 17).
    * - DR-16
      - The plan did not say where ``pool_sample`` and ``pool_table`` of beats
        waiting in the output FIFO come from. With ``pool_ready`` low across
@@ -235,12 +239,14 @@ recorded run yet are marked as planned.
        (sections 2.3 and 8.2) now describes the queue and derives its depth.
      - ``+test=random +seed=2``, in which the queue holds three vectors for
        298 cycles and the bench checks every beat's sample and table.
-       ``+test=identity`` (three or more final rows of different samples with
-       ``pool_ready`` low), planned. ``+test=full`` does not require three bags
-       to complete in its stall, and at seeds 1 to 3 at most one does. The
-       queue figures come from a Verilator run of commit 2205abb outside the
-       sign-off flow, with a probe on the queue pointers and a behavioural
-       clock-gate model.
+       ``+test=full+identity``, whose ``identity`` part completes four to
+       six single-row bags of different samples and tables with
+       ``pool_ready`` low, checks that three vectors wait, and compares each
+       beat's sample and table with its own vector's. The ``full`` part
+       finishes only one bag in its stall. The queue figures of
+       ``+test=random +seed=2`` come from a Verilator run of commit 2205abb
+       outside the sign-off flow, with a probe on the queue pointers and a
+       behavioural clock-gate model.
    * - DR-17
      - The specification said that placement pulls the bag tracker next to the
        lanes. The middle band's free area outside the lane channel lies in two

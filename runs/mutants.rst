@@ -60,11 +60,12 @@ lanes). The next header comes at L + 1 at the earliest.
   next header of the slot takes both the true and the mutated count to 63. The
   two could only differ if a row were issued to the slot in the same cycle as
   a header while the count is 64, which needs a 65th tag: the steering never
-  issues in two consecutive cycles and a tag is issued again only after its
-  header has been counted. In the full-scale run the count stood at 64 for 30
-  cycles and never met an issue to that slot. The sign-off proof takes the tag
-  table's output as a free input, which is probably why it left this mutant
-  undecided.
+  issues in two consecutive cycles, and since commit 2205abb a tag is
+  released only when the return arbiter takes the last data beat of its row,
+  well after its header has been counted. In the full-scale run the count
+  stood at 64 for 30 cycles and never met an issue to that slot. The sign-off
+  proof takes the tag table's output as a free input, which is probably why it
+  left this mutant undecided.
 
 3. Noted in passing
 ===================

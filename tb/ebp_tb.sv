@@ -565,6 +565,12 @@ module ebp_tb;
   int          max_other_stall[2];
   int          idle_headers;
   int          rows_returned;
+  bit          grant_watch;
+  bit          ready_before [2];
+  int          grant_cycle;
+  int          grants_seen;
+  int          grant_gap_min;
+  int          grant_gap_max;
 
   // Pooled output
   bit          pool_hold;
@@ -578,6 +584,7 @@ module ebp_tb;
   int          vectors_out;
   int          max_latency;
   int          latency_samples;
+  logic [19:0] identity_expect [$];
 
   // Receiver kept running across a reset of the tile
   bit          receiver_free;
@@ -774,6 +781,7 @@ module ebp_tb;
       if (bag_epoch[b] < epoch && (bag_state[b] == BAG_OPEN || bag_state[b] == BAG_FINAL))
         bag_state[b] = BAG_ABANDONED;
     done_list.delete();
+    identity_expect.delete();
     if (!receiver_free) begin
       pool_beat = 0;
       pool_hold = 0;
@@ -868,6 +876,13 @@ module ebp_tb;
   function automatic void pool_accept();
     logic [127:0] expected;
     int           latency;
+    if (identity_expect.size() > 0) begin
+      if ({pool_sample, pool_table} != identity_expect[0])
+        fail($sformatf("pooled beat %0d carries sample %04h table %0d, its vector has sample %04h table %0d",
+                       pool_beat, pool_sample, pool_table, identity_expect[0][19:4], identity_expect[0][3:0]));
+      if (pool_beat == 7)
+        void'(identity_expect.pop_front());
+    end
     if (pool_beat == 0) begin
       pool_bag        = find_bag(pool_sample, pool_table);
       pool_vec_sample = pool_sample;
@@ -1161,6 +1176,34 @@ module ebp_tb;
       beat_transferred(port);
   endfunction
 
+  // A header that waits behind its own beat 1 in a full skid buffer leaves
+  // at its grant, so the port's ready rises in the cycle after the grant.
+  function automatic void watch_grants();
+    logic ready [2];
+    int   gap;
+    ready[0] = ret0_ready;
+    ready[1] = ret1_ready;
+    for (int p = 0; p < 2; p++) begin
+      if (grant_watch && ready[p] && !ready_before[p] && ret_busy[p] && !ret_row[p].idle && ret_beat[p] == 2) begin
+        if (grants_seen > 0) begin
+          gap = cycle - 1 - grant_cycle;
+          if (gap < ROW_CYCLES)
+            fail($sformatf("header on port %0d granted %0d cycles after the previous grant, earliest %0d",
+                           p, gap, ROW_CYCLES));
+          if (gap < grant_gap_min)
+            grant_gap_min = gap;
+          if (gap > grant_gap_max)
+            grant_gap_max = gap;
+        end
+        if (trace)
+          $display("%0d grant port %0d tag %0d", cycle - 1, p, ret_row[p].tag);
+        grant_cycle = cycle - 1;
+        grants_seen = grants_seen + 1;
+      end
+      ready_before[p] = ready[p];
+    end
+  endfunction
+
   function automatic void index_source();
     if (!seq_present && !seq_pause && seq_queue.size() > 0 && (force_present || chance(idx_valid_pct))) begin
       seq_word    = seq_queue.pop_front();
@@ -1285,6 +1328,7 @@ module ebp_tb;
     pool_sink();
     request_sink(0);
     request_sink(1);
+    watch_grants();
     return_source(0);
     return_source(1);
     index_source();
@@ -2104,6 +2148,169 @@ module ebp_tb;
     end
   endtask
 
+  // Elements 60 to 63 of a single-row bag with beat 8 taken under a given scale
+  function automatic logic [63:0] tail_elements(input logic [63:0] beat, input logic [15:0] scale,
+                                                input logic [15:0] bias);
+    logic [63:0] tail;
+    for (int j = 4; j < 8; j++)
+      tail[16*(j-4) +: 16] = bf16_round(fp32_add(fp32_add(32'd0, fp32_product(beat[8*j +: 8], scale)),
+                                                 fp32_add(32'd0, fp16_to_fp32(bias))));
+    return tail;
+  endfunction
+
+  // A row is taken only if its scale and bias are its own and a scale swapped
+  // with any row already chosen would change elements 60 to 63 of both rows.
+  function automatic bit row_stands_out(input logic [39:0] addr, input logic [39:0] chosen [$]);
+    logic [63:0] header;
+    logic [63:0] beat;
+    logic [63:0] other_header;
+    logic [63:0] other_beat;
+    header = address_beat(data_mode, nonzero_bias, addr, 0);
+    beat   = address_beat(data_mode, nonzero_bias, addr, 8);
+    for (int j = 4; j < 8; j++)
+      if (beat[8*j +: 8] == 0)
+        return 0;
+    foreach (chosen[i]) begin
+      other_header = address_beat(data_mode, nonzero_bias, chosen[i], 0);
+      other_beat   = address_beat(data_mode, nonzero_bias, chosen[i], 8);
+      if (header[15:0] == other_header[15:0] || header[31:16] == other_header[31:16])
+        return 0;
+      if (tail_elements(beat, other_header[15:0], header[31:16]) ==
+          tail_elements(beat, header[15:0], header[31:16]))
+        return 0;
+      if (tail_elements(other_beat, header[15:0], other_header[31:16]) ==
+          tail_elements(other_beat, other_header[15:0], other_header[31:16]))
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic run_rowswitch();
+    localparam int ROWS = 14;
+    int          bag;
+    int          table_id;
+    int          attempts;
+    logic [31:0] row;
+    logic [39:0] addr;
+    logic [39:0] chosen [$];
+    idx_valid_pct    = 100;
+    req_ready_pct[0] = 100;
+    req_ready_pct[1] = 100;
+    ret_mode         = RET_RANDOM;
+    ret_same_port    = 1;
+    ret_start_pct    = 100;
+    ret_gap_pct      = 0;
+    latency_min      = 1;
+    latency_max      = 1;
+    pool_ready_pct   = 100;
+    data_mode        = DATA_GENERAL;
+    nonzero_bias     = 1;
+    for (int t = 0; t < 16; t++)
+      push_config(t, t % 2, 16'($urandom) | 16'h0008, 40'(random64()));
+
+    for (int round = 0; round < 2; round++) begin
+      // Single-row bags alternating between the ports
+      fabric_hold = 1;
+      chosen.delete();
+      for (int i = 0; i < ROWS; i++) begin
+        table_id = 2 * $urandom_range(7) + (i + round) % 2;
+        attempts = 0;
+        do begin
+          row      = random_row();
+          addr     = 40'(64'(desc_base[table_id]) + 64'(row) * 64'(desc_stride[table_id]));
+          attempts = attempts + 1;
+          if (attempts > 1000)
+            fail("no row with its own scale and bias");
+        end while (!row_stands_out(addr, chosen));
+        chosen.push_back(addr);
+        bag = new_bag(table_id, 1, -1);
+        push_index(bag, row, 1, -1);
+      end
+      wait_requested(2000);
+      wait_cycles(4);
+
+      // Both ports start together, then every header waits in its skid buffer
+      grant_watch   = 1;
+      grants_seen   = 0;
+      grant_gap_min = MAX_CYCLES;
+      grant_gap_max = 0;
+      fabric_hold   = 0;
+      wait_drained(4000);
+      grant_watch = 0;
+      if (grants_seen != ROWS - 1)
+        fail($sformatf("only %0d of %0d headers were granted from a full skid buffer", grants_seen, ROWS - 1));
+      if (grant_gap_min != ROW_CYCLES || grant_gap_max != ROW_CYCLES)
+        fail($sformatf("grants %0d to %0d cycles apart with no gaps in the returns, expected %0d",
+                       grant_gap_min, grant_gap_max, ROW_CYCLES));
+      $display("rowswitch: %0d rows alternating between the ports, grants %0d cycles apart",
+               ROWS, grant_gap_min);
+    end
+  endtask
+
+  task automatic run_identity();
+    int bag;
+    int start;
+    int burst;
+    int bags [$];
+    int tables [$];
+    idx_valid_pct    = 100;
+    req_ready_pct[0] = 100;
+    req_ready_pct[1] = 100;
+    ret_mode         = RET_INORDER;
+    ret_gap_pct      = 0;
+    latency_min      = 1;
+    latency_max      = 1;
+    pool_ready_pct   = 100;
+    data_mode        = DATA_GENERAL;
+    nonzero_bias     = 1;
+    strict_order     = 1;
+    for (int t = 0; t < 16; t++)
+      push_config(t, 0, 16'($urandom), 40'(random64()));
+
+    for (int round = 0; round < 3; round++) begin
+      // Single-row bags on distinct tables, each with its own sample
+      tables.delete();
+      for (int t = 0; t < 16; t++)
+        tables.push_back(t);
+      tables.shuffle();
+      bags.delete();
+      fabric_hold    = 1;
+      pool_force_low = 1;
+      for (int i = 0; i < 4 + round; i++) begin
+        bag = push_bag(tables[i], 1);
+        bags.push_back(bag);
+        identity_expect.push_back({16'(bag_sample[bag]), 4'(tables[i])});
+      end
+      wait_requested(2000);
+      fabric_hold = 0;
+
+      // Three vectors hold the 24 credits and the fourth row waits for them
+      start = cycle;
+      while (bag_returned[bags[2]] == 0) begin
+        if (cycle - start > 500)
+          fail("third row not returned with pool_ready low");
+        @(negedge clk);
+      end
+      wait_cycles(60);
+      if (bag_returned[bags[0]] != 1 || bag_returned[bags[1]] != 1 || bag_returned[bags[3]] != 0 ||
+          !(ret_busy[0] && rec_bag[ret_row[0].rec] == bags[3] && ret_beat[0] == 2 && !ret0_ready) || !pool_valid)
+        fail("fourth row not held at the arbiter with three vectors waiting");
+
+      // The waiting vectors leave back to back
+      burst = 8 * vectors_out + pool_beat;
+      pool_force_low = 0;
+      wait_cycles(26);
+      burst = 8 * vectors_out + pool_beat - burst;
+      if (burst < 24)
+        fail($sformatf("only %0d pooled beats in the first 26 cycles after pool_ready rose", burst));
+      wait_drained(2000);
+      if (identity_expect.size() != 0)
+        fail($sformatf("%0d vectors of the round never left", identity_expect.size()));
+      $display("identity: %0d bags, three vectors waiting, %0d beats in the 26 cycles after pool_ready rose",
+               bags.size(), burst);
+    end
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -2174,6 +2381,7 @@ module ebp_tb;
     data_mode        = DATA_EXACT;
     nonzero_bias     = 0;
     receiver_free    = 0;
+    grant_watch      = 0;
     for (int p = 0; p < 2; p++) begin
       ret_port_open[p]  = 1;
       header_gap_pct[p] = 0;
@@ -2197,6 +2405,8 @@ module ebp_tb;
       "poolreset": run_poolreset();
       "tagreuse":  run_tagreuse();
       "portstall": run_portstall();
+      "rowswitch": run_rowswitch();
+      "identity":  run_identity();
       default:     fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2257,6 +2467,10 @@ module ebp_tb;
     max_open_bags      = 0;
     idle_headers       = 0;
     rows_returned      = 0;
+    grant_cycle        = 0;
+    grants_seen        = 0;
+    grant_gap_min      = 0;
+    grant_gap_max      = 0;
     pool_hold          = 0;
     pool_hold_value    = '0;
     pool_beat          = 0;
@@ -2291,6 +2505,7 @@ module ebp_tb;
       gap_own[p]        = 0;
       beat_wait[p]      = 0;
       other_stall[p]    = 0;
+      ready_before[p]   = 0;
     end
     max_other_stall = '{0, 0};
     for (int t = 0; t < 64; t++) begin
