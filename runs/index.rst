@@ -23,6 +23,8 @@ GRT 1                4        global route      +4.7 ps      0            +14.8 
 CTS 4 (re-stitch)    4        clock tree        +7.3 ps      0            +13.9 ps    --          --        7,995.5      56,918       9b334f1
 GRT 2                4        global route      +4.3 ps      0            +15.0 ps    0           --        8,028.3      57,348       9b334f1
 DRT 1                4        detailed route    +20.2 ps     0            +4.9 ps     --          0         --           57,348       9b334f1
+Layout 2             4        global route      +5.4 ps      0            +15.0 ps    0           --        7,903.1      56,107       5d791db
+Layout 3             4        global route      +5.2 ps      0            +10.9 ps    0           --        7,902.5      56,102       dcaeac5
 ===================  =======  ================  ===========  ===========  ==========  ==========  ========  ===========  ===========  =========
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
@@ -48,4 +50,6 @@ Record                                  Subject
 ``mutants.rst``                         the four surviving mutants and why no input reaches them
 ``drt_first.rst``                       first detailed route, clean after four repair passes
 ``rc_fit.rst``                          layer RC fitted to extraction, 500-path correlation (generated)
+``grid_ir.rst``                         static drop of the first grid on Layout 2, and the denser grid of Layout 3
+``own_checks.rst``                      the project's own checks on good and bad inputs
 ======================================  ==================================================================

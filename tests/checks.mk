@@ -78,4 +78,5 @@ stage-margins: $(CHECKS_VARS)
 	  SDC_FILE=$(CHECKS_ROOT)/constraints/ebp_func.sdc \
 	  $(CHECKS_OPENROAD) flow/checks/synth_timing.tcl > $(STAGE_REPORTS)/1_synth_timing.log 2>&1 || \
 	  { tail -n 20 $(STAGE_REPORTS)/1_synth_timing.log; echo "STAGE MARGINS FAIL"; exit 1; }
-	$(PYTHON_EXE) $(CHECKS_ROOT)/flow/checks/stage_margins.py --reports $(STAGE_REPORTS) --signoff $(STAGE_SIGNOFF)
+	$(PYTHON_EXE) $(CHECKS_ROOT)/flow/checks/stage_margins.py --reports $(STAGE_REPORTS) --signoff $(STAGE_SIGNOFF) \
+	  --table $(CHECKS_ROOT)/runs/stage_margins.rst
