@@ -81,7 +81,7 @@ report_checks -path_delay max -group_path_count 50 -fields {slew cap fanout} \
 report_checks -path_delay min -group_path_count 50 -fields {slew cap fanout} \
   -format full_clock_expanded > [file join $::reports_dir 6_final_hold.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $::reports_dir 6_final_drv.rpt]
-report_cell_usage -verbose > [file join $::reports_dir 6_final_cells.rpt]
+report_cell_usage -verbose -file [file join $::reports_dir 6_final_cells.rpt]
 
 file rename -force $staged [file join $::results_dir 6_final.odb]
 puts "6_final: wrote [file join $::results_dir 6_final.odb]"
