@@ -819,11 +819,10 @@ size.
 Each stage of the flow may lose some setup WNS at SS in mode ``func`` to the
 next, and the flow is planned so that the losses of all stages fit in the
 slack that synthesis leaves. The margins are derived from what changes
-between the stages, and the table gives them with the losses of run Layout 2
-up to global route.
+between the stages, and the table gives them with the losses of run Layout 3.
 
 ================  ===========  ==========================================================  ================
-Stage             Margin       What the next stage adds                                    Layout 2 loss
+Stage             Margin       What the next stage adds                                    Layout 3 loss
 ================  ===========  ==========================================================  ================
 Synthesis         25 ps        ``SDFH`` scan flip-flops in place of the mapped flip-flops  11.9 ps
                                (about 18 ps of clock-to-output and setup on one path)
@@ -832,13 +831,16 @@ Floorplan         30 ps        wire load of the placed netlist, partly recovered
 Placement         20 ps        propagated clocks with about 60 ps of skew at SS, against   1.7 ps
                                the ideal clock with its 28 ps uncertainty
 Clock tree        15 ps        global-route parasitics in place of placement estimates     none
-Global route      15 ps        extracted parasitics of the routed wires                    (detailed route)
-Detailed route    10 ps        the sign-off timer on the same extraction, one corner at    (sign-off)
+Global route      15 ps        extracted parasitics of the routed wires                    2.8 ps
+Detailed route    10 ps        port buffers and Vt swaps of the ECO on the routed          none
+                               database
+ECO               10 ps        the sign-off timer on the same extraction, one corner at    (sign-off)
                                a time
 ================  ===========  ==========================================================  ================
 
-The margins add up to 115 ps, 12% of the 943 ps period. Synthesis gives +27.2
-ps at SS with ideal clocks and no wires (run Layout 2), so the plan relies on
+The margins add up to 125 ps, 13% of the 943 ps period. The losses of run
+Layout 3 up to sign-off are in the record Setup WNS per stage. Synthesis gives +27.2
+ps at SS with ideal clocks and no wires (run Layout 3), so the plan relies on
 repair at placement, after the tree and at global route to win back most of
 each loss. The check ``make stage-margins`` reads every stage's summary and
 the sign-off report and fails when a loss exceeds its margin (section 9).

@@ -8,7 +8,7 @@ EBP_BACKEND := $(EBP_COMMON) $(EBP_FLOW_DIR)/scripts/backend.tcl $(EBP_OBJECTS)/
 
 BACKEND_VARIABLES := FILL_CELLS RCX_RULES GDS_FILES KLAYOUT_TECH_FILE
 
-.PHONY: cts grt route final gds layout views layout-picture clock-report backend-report backend-clean
+.PHONY: cts grt route eco final gds layout views layout-picture clock-report backend-report backend-clean
 
 # ---------------------------------------------------------------- platform files
 
@@ -39,11 +39,23 @@ route: $(EBP_RESULTS)/5_2_route.odb
 $(EBP_RESULTS)/5_2_route.odb: $(EBP_RESULTS)/5_1_grt.odb $(EBP_BACKEND) $(EBP_FLOW_DIR)/scripts/drt.tcl
 	$(call run_stage,5_2_route,drt.tcl)
 
+# ---------------------------------------------------------------- repair on the routed database
+
+eco: $(EBP_RESULTS)/5_4_eco.odb
+
+$(EBP_RESULTS)/5_3_eco.odb: $(EBP_RESULTS)/5_2_route.odb $(EBP_BACKEND) $(EBP_FLOW_DIR)/scripts/eco.tcl
+	$(call run_stage,5_3_eco,eco.tcl)
+
+# Two sessions: the resizer chooses the Vt swaps, and the second makes them
+$(EBP_RESULTS)/5_4_eco.odb: $(EBP_RESULTS)/5_3_eco.odb $(EBP_BACKEND) $(EBP_FLOW_DIR)/scripts/eco_vt.tcl $(EBP_FLOW_DIR)/scripts/eco_vt_choose.tcl
+	$(call run_stage,5_4_eco_choose,eco_vt_choose.tcl)
+	$(call run_stage,5_4_eco,eco_vt.tcl)
+
 # ---------------------------------------------------------------- final database
 
 final: $(EBP_FINAL)/ebp_final.odb $(EBP_RESULTS)/1_synth.v
 
-$(EBP_RESULTS)/6_final.odb: $(EBP_RESULTS)/5_2_route.odb $(EBP_BACKEND) $(EBP_FLOW_DIR)/scripts/final.tcl
+$(EBP_RESULTS)/6_final.odb: $(EBP_RESULTS)/5_4_eco.odb $(EBP_BACKEND) $(EBP_FLOW_DIR)/scripts/final.tcl
 	$(call run_stage,6_final,final.tcl)
 
 $(EBP_FINAL)/ebp_final.odb: $(EBP_RESULTS)/6_final.odb

@@ -37,3 +37,10 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace plain flops after synthesis and the chains are stitched after placement"
+
+# ---------------------------------------------------------------- structure
+
+[[allow]]
+what   = "constant_output"
+names  = ["req0_addr[0]", "req0_addr[1]", "req0_addr[2]", "req1_addr[0]", "req1_addr[1]", "req1_addr[2]"]
+reason = "rows start on 8-byte boundaries, so bits 2 to 0 of the byte address are zero (interface specification, sections 1 and 3)"

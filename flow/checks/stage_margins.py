@@ -16,6 +16,7 @@ STAGES = [
     ("clock tree",     "4_cts",          15.0),
     ("global route",   "5_1_grt",        15.0),
     ("detailed route", "5_2_route",      10.0),
+    ("ECO",            "5_4_eco",        10.0),
     ("sign-off",       None,             None),
 ]
 

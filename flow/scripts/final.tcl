@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 
 read_libraries
-read_db [file join $::results_dir 5_2_route.odb]
+read_db [file join $::results_dir 5_4_eco.odb]
 set ::clock_tree_built 1
 read_constraints
 backend_layers
