@@ -650,6 +650,14 @@ rather than by threshold voltage. After placement the closest port path runs
 from ``req0_ready`` into the tag tracker's in-flight map with 16.2 ps of slack
 (run record Placement 1).
 
+Every input that meets logic has a buffer at its pin, so that its load does
+not depend on the logic behind it. Data inputs reach a hold buffer first. The
+six handshake inputs (``idx_valid``, ``pool_ready``, ``req0_ready``,
+``req1_ready``, ``ret0_valid`` and ``ret1_valid``) and ``scan_en`` get a
+``BUFx2`` in the ECO stage of the flow. In run Layout 3 the signed-off setup
+slack of +9.6 ps at SS is on one of these port paths, from ``req0_ready``
+into the request port's output address register.
+
 8.2 Output FIFO depth
 ---------------------
 

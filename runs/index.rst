@@ -24,7 +24,7 @@ CTS 4 (re-stitch)    4        clock tree        +7.3 ps      0            +13.9 
 GRT 2                4        global route      +4.3 ps      0            +15.0 ps    0           --        8,028.3      57,348       9b334f1
 DRT 1                4        detailed route    +20.2 ps     0            +4.9 ps     --          0         --           57,348       9b334f1
 Layout 2             4        global route      +5.4 ps      0            +15.0 ps    0           --        7,903.1      56,107       5d791db
-Layout 3             4        global route      +5.2 ps      0            +10.9 ps    0           --        7,902.5      56,102       dcaeac5
+Layout 3             4        sign-off          +9.6 ps      0            +9.0 ps     0           0         7,817.0      53,138       b54b660
 ===================  =======  ================  ===========  ===========  ==========  ==========  ========  ===========  ===========  =========
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
@@ -32,6 +32,9 @@ there, so a negative figure at placement is expected. The placement and tree
 runs of LANES = 8 were trials that decided the lane count and the macro clock
 connection. They were made from working files before those files were first
 committed, so they name no commit, and their databases were not kept.
+Layout 2 was stopped in detailed routing when the grid was changed (run record
+Grid 1). The Layout 3 row gives the sign-off run after the ECO stages, with
+placed cells counted as sign-off counts them (no taps, end caps or fill).
 
 2. Records
 ==========
@@ -52,4 +55,8 @@ Record                                  Subject
 ``rc_fit.rst``                          layer RC fitted to extraction, 500-path correlation (generated)
 ``grid_ir.rst``                         static drop of the first grid on Layout 2, and the denser grid of Layout 3
 ``own_checks.rst``                      the project's own checks on good and bad inputs
+``layout_third.rst``                    the frozen RTL to GDS, the ECO stages and the sign-off run
+``stage_margins.rst``                   setup WNS of every stage against its margin (generated)
+``signoff.csv``                         the sign-off run's main figures (written by ``signoff run --record``)
+``route.png``                           the routed layout, streamed from the final GDS
 ======================================  ==================================================================

@@ -8,46 +8,53 @@ bias sum and sends the pooled 64-element vector east in BF16. The block is one
 flat level on ASAP7 with one clock of 943 ps (1.06 GHz), about 50,000 placed
 cells and six register-file macros.
 
-![Placed layout, 195.64 um x 88.83 um](runs/place.png)
+![Routed layout, 193.75 um x 88.29 um](runs/route.png)
 
-The picture shows the placed block (run record Placement 1): the index queue
-and the tag table on the west side, the four pooling macros in two columns
-facing the lane channel in the middle, and the drain with its output FIFO in
-the east band.
+The picture shows the routed block (run record Layout 3, metals M1 to M9 from
+the final GDS): the index queue and the tag table on the west side, the four
+pooling macros in two columns facing the lane channel in the middle, the
+drain in the east band, and the M7 to M9 power mesh over the whole core.
 
 ## Status
 
-The block is **not signed off**. The flow runs from the RTL through placement
-in CI, and `make layout` has taken it through detailed route: the router
-converged to no violation, and the extracted database meets setup and hold at
-both corners (run record DRT 1). The route stage then stopped in its summary
-line on a script fault, since fixed but not run again, so the final stage
-(fill, final database, GDS) and the first whole `signoff run` are not made
-yet. The table gives each target against the latest measured result.
+The block is **signed off**: `signoff run signoff/ebp.toml` on the final
+database and GDS of run Layout 3 (commit b54b660) ended `SIGNOFF PASS`, with
+28 checks passed and six not applicable (no frozen table, no antenna rules in
+the kit, no rebuilt views, no hardened sub-blocks, no listed faults, and the
+record check, which that run wrote). `signoff/pending` is empty. The table
+gives each target against the measured result. Sign-off figures are from that
+run, and stage figures from the flow's own timer in the same run.
 
-| Target | Specification | Measured | Run record | Commit |
+| Target | Specification | Measured | Source | Commit |
 |---|---|---|---|---|
-| Setup at SS, func, placed | WNS no worse than -47 ps | +16.2 ps, TNS 0 | Placement 1 | 1a3ab41 |
-| Setup at SS, after clock tree | WNS >= 0 | +7.3 ps, TNS 0 | CTS 4 | 9b334f1 |
-| Hold at FF, after clock tree | WNS >= 0 | +13.9 ps | CTS 4 | 9b334f1 |
-| Global route | no overflow | 0 overflow, +4.3 ps setup at SS, +15.0 ps hold at FF | GRT 2 | 9b334f1 |
-| Detailed route, extracted | no violation, setup and hold met | 0 router violations, +20.2 ps setup at SS, +4.9 ps hold at FF | DRT 1 | 9b334f1 |
-| Throughput | 64/LANES + 1 cycles a row | 17 cycles a row at LANES = 4 | bench `+test=workload` | bb5cf6f |
-| Latency, last row beat in to first pooled beat out | at most 17 cycles | 4 cycles | bench `+test=workload` | bb5cf6f |
-| Placed cells | about 50,000 | 53,488 placed; 57,348 after global route (624 hold buffers) | Placement 1, GRT 2 | 9b334f1 |
-| Starting utilization | 54% | 54.0% (core 16,769 um2) | Placement 1 | 1a3ab41 |
-| Outline | about 2.2:1, west to east | 195.64 um x 88.83 um, 2.20 | Placement 1 | 1a3ab41 |
-| SLVT share | at most 32% of cells | 0% (SLVT is not in the Vt list) | Placement 1 | 1a3ab41 |
-| Signal layers | M2 to M7, M8 and M9 for power | routed on M2 to M7 (0.11 mm on M7, none above); not yet judged by sign-off | DRT 1 | 9b334f1 |
-| Static IR drop | at most 3% per rail | not yet measured | | |
-| Estimated against extracted delay | within 10% for 90% of the worst 500 paths | 500 of 500 (100%) with the fitted layer RC; 99.6% with the platform's | Layer RC fit (`runs/rc_fit.rst`) | 398d769 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 10 of 10 runs; coverage pass; mutants 27 of 30 and 19 of 20 | `signoff run --only design,bench,coverage,mutants` | dff10bc |
+| Setup at SS, func, 943 ps | slack >= 0 with 5% OCV and 28 ps uncertainty | +9.6 ps (FF +199.4 ps) | sign-off, Layout 3 | b54b660 |
+| Hold at FF, func | slack >= 0 with 8 ps uncertainty | +9.0 ps (SS +34.4 ps) | sign-off, Layout 3 | b54b660 |
+| Shift mode, 10 ns | slack >= 0 | setup +4,501 ps, hold +9.0 ps | sign-off, Layout 3 | b54b660 |
+| Setup margin per stage | each stage's loss within its margin | every stage within, synthesis +27.2 ps to sign-off +9.6 ps | `runs/stage_margins.rst` | b54b660 |
+| Estimated against extracted delay | within 10% for 90% of the worst 500 paths | 500 of 500 with the flow's fitted layer RC on Layout 3 (first fit: 500 of 500 on DRT 1) | `make rc-fit` steps, Layout 3; `runs/rc_fit.rst` | b54b660, 398d769 |
+| Static IR drop | at most 3% per rail | 1.16% (8.1 mV) at 69.5 mW of workload power | sign-off, Layout 3 | b54b660 |
+| Routing | M2 to M7 for signals, no violation | 266 mm of wire, 175 um on M7, none above; 0 router and 0 DRC violations; LVS pass | sign-off, Layout 3 | b54b660 |
+| Throughput | 64/LANES + 1 cycles a row | 17 cycles at LANES = 4 (goal `row_cycles_over_plan` = 0) | sign-off bench | b54b660 |
+| Latency, last row beat in to first pooled beat out | at most 17 cycles | 4 cycles | sign-off bench | b54b660 |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | 12 of 12 runs, also on both netlists; 99.66% and 99.14%; 90% and 95% | sign-off, Layout 3 | b54b660 |
+| Placed cells | about 50,000 | 53,138 (without taps, end caps and fill); 50,250 synthesized | sign-off, Layout 3 | b54b660 |
+| Starting utilization, outline | 54%, about 2.2:1 west to east | 54.0%, die 193.75 um x 88.29 um (2.19), frozen | floorplan check, Layout 3 | b54b660 |
+| SLVT share | at most 32% of cells | 0% (the Vt list is LVT and RVT) | own check, Layout 3 | b54b660 |
+| Clock tree | design targets of the specification, section 5.1 | 372 ps insertion, 65 ps skew at SS; 210 ps, 50 ps at FF | own clock report, Layout 3 | b54b660 |
+| Scan | eight chains, shift through every chain | 8 chains of 1,115 and 1,116 flops, shift simulation passes | own check, Layout 3 | b54b660 |
+| Four-state simulation | no control output unknown after reset | passes | own check | b54b660 |
+
+The ECO stages on the routed database buffer the six handshake inputs that
+sign-off found meeting logic with no buffer, and swap 15 cells from RVT to
+LVT to win back the setup that the buffers cost (run record Layout 3,
+section 4). Port buffering belongs in placement and should move there at the
+next layout run.
 
 ## RTL freeze
 
 The RTL is frozen at commit 2205abb, with the outline that 54% starting
 utilization gives at that RTL: die 193.75 um x 88.29 um (17,106 um2), core
-191.59 um x 86.13 um (16,502 um2), ratio 2.19 (run Layout 2). The floorplan
+191.59 um x 86.13 um (16,502 um2), ratio 2.19 (runs Layout 2 and 3). The floorplan
 check fails on any other die. An RTL change after the freeze needs a reason
 from a report, a review or a failing test. Coverage runs in CI from the
 freeze on.
@@ -62,7 +69,7 @@ signoff/ebp.toml` signs the block off. The project's own scripts cover only
 what that command does not measure: the scan shift simulation through every
 chain, a four-state simulation after reset, the SLVT share, the core
 utilization and floorplan rules, clock insertion delay and skew, and the layer
-RC fit with its path correlation.
+RC fit with its path correlation, and the setup WNS of every stage against its margin.
 
 ## Test command
 
@@ -98,7 +105,10 @@ it needs and calls it.
 |---|---|
 | `make synth` | ORFS synthesis into `build/ebp/results/1_2_yosys.v` |
 | `make place` | floorplan, grid, scan swap and stitch, placement: `3_place.odb` |
-| `make layout` | clock tree, global and detailed route, fill, final database and GDS |
+| `make layout` | clock tree, global and detailed route, the ECO stages, fill, final database and GDS |
+| `make views` | hand-off views in `build/ebp/final/views`: GDS, abstract LEF, Liberty for SS and FF, netlist, SPEF, SDC by mode |
+| `make signoff` | every stage from a clean checkout to GDS, the views, `signoff run` and the own checks |
+| `make checks`, `make stage-margins` | the own checks; `make rc-fit` also rewrites the fitted layer RC and its table |
 | `make bench`, `make mutants` | `signoff run` of the bench, with mutants |
 | `make early` | `signoff run --early` on the placed database |
 
