@@ -4,6 +4,7 @@
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/views.mk
 include tests/checks.mk
 
 SIGNOFF ?= signoff

@@ -95,3 +95,16 @@ max    = 0
 [[goal]]
 figure = "bench_latency_cycles"    # last beat of a final row in, first pooled beat out
 max    = 17
+
+# ---------------------------------------------------------------- outline, fixed at RTL freeze
+
+[[goal]]
+figure = "die_area_um2"            # 193.75 x 88.29 um from 54% starting utilization
+min    = 17000
+max    = 17110
+
+[[goal]]
+figure = "die_aspect"              # a rectangle about 2.2:1, long axis west to east
+value  = "die_width_um / die_height_um"
+min    = 2.15
+max    = 2.25
