@@ -49,7 +49,9 @@ signoff: layout
 	$(MAKE) --no-print-directory views layout-picture
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory check-floorplan clock-report CHECK_ODB=$(EBP_FINAL)/ebp_final.odb
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(EBP_FINAL)/ebp_final.odb
+	$(MAKE) --no-print-directory clock-report CHECK_ODB=$(EBP_FINAL)/ebp_final.odb
 
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) --out $(SO_OUT)/ebp

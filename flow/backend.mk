@@ -93,7 +93,7 @@ layout: final gds
 
 CHECK_ODB ?= $(EBP_RESULTS)/4_cts.odb
 
-clock-report: $(CHECK_ODB)
+clock-report:
 	cd $(EBP_ROOT) && FLOW_VARS=$(EBP_OBJECTS)/flow_vars.tcl \
 	  RESULTS_DIR=$(EBP_RESULTS) REPORTS_DIR=$(EBP_REPORTS) SDC_FILE=$(EBP_SDC) \
 	  CHECK_ODB=$(CHECK_ODB) \

@@ -111,8 +111,11 @@ $(EBP_REPORTS)/3_place.png: $(EBP_RESULTS)/3_place.odb $(EBP_FLOW_DIR)/scripts/p
 	  -rd vars=$(EBP_OBJECTS)/flow_vars.tcl \
 	  -rd out=$@
 
-check-floorplan: $(EBP_RESULTS)/3_place.odb
-	cd $(EBP_ROOT) && FLOW_VARS=$(EBP_OBJECTS)/flow_vars.tcl CHECK_ODB=$(EBP_RESULTS)/3_place.odb \
+# Checks read what was built and never start a rebuild
+FLOORPLAN_ODB ?= $(EBP_RESULTS)/3_place.odb
+
+check-floorplan:
+	cd $(EBP_ROOT) && FLOW_VARS=$(EBP_OBJECTS)/flow_vars.tcl CHECK_ODB=$(FLOORPLAN_ODB) \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) $(EBP_FLOW_DIR)/checks/check_floorplan.tcl
 
 report:

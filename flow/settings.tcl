@@ -4,9 +4,14 @@
 
 # ---------------------------------------------------------------- outline
 
+# Frozen with the RTL at 2205abb. The die and band edges were derived from
+# 54% starting utilization at a 2.2:1 die, and are now fixed, so that a
+# later synthesis cannot move them.
 set ::plan(utilization) 0.54
 set ::plan(aspect)      2.2
 set ::plan(core_margin) 1.08
+set ::plan(die)         {193.75 88.29}
+set ::plan(core)        {1.08 1.08 192.672 87.21}
 
 # ---------------------------------------------------------------- bands
 
@@ -18,6 +23,7 @@ set ::plan(bands)        {west middle east}
 set ::plan(units,west)   {u_index_frontend u_request_steer u_tag_tracker u_return_arbiter}
 set ::plan(units,middle) {g_lane* u_pool_buffer u_bag_tracker}
 set ::plan(units,east)   {u_drain}
+set ::plan(band_edges)   {1.08 44.58 131.16 192.672}
 
 # ---------------------------------------------------------------- macros
 
@@ -27,18 +33,22 @@ set ::plan(units,east)   {u_drain}
 set ::plan(macro,index_queue) {fakeregfile_128x64 *u_index_queue_ram/u_macro west east}
 set ::plan(macro,tag_table)   {fakeregfile_64x64  *u_tag_ram/u_macro         west east}
 set ::plan(macro,pool)        {fakeregfile_128x64 *u_pool_ram*/u_macro       middle {east east west west}}
-set ::plan(lane_channel_units) {g_lane* u_pool_buffer}
 
-# Keep-out around every macro, and the channel west of the index queue and
-# tag table that holds the port registers. Its rows stay over 14 um long
-# after the keep-out, so that they get taps.
+# Origins frozen with the outline, in um, from the derivation of the design
+# specification (section 7.2)
+set ::plan(macro_origins) {
+  *u_index_queue_ram/u_macro            18.576  51.840
+  *u_tag_ram/u_macro                    18.576   2.160
+  *g_macro?0?.u_pool_ram/u_macro        57.456  51.840
+  *g_macro?1?.u_pool_ram/u_macro        57.456   2.160
+  *g_macro?2?.u_pool_ram/u_macro       109.728  51.840
+  *g_macro?3?.u_pool_ram/u_macro       109.728   2.160
+}
+
+# Keep-out around every macro. The west macros leave a 17.5 um channel for
+# the port registers, whose rows stay over 14 um long after the keep-out, so
+# that they get taps.
 set ::plan(macro_halo)   2.16
-set ::plan(west_channel) 17.28
-
-# Macro origins on a 2.16 um grid in y (rows and M4 tracks) and a 0.432 um
-# grid in x (sites, M3 and M5 tracks)
-set ::plan(macro_grid_x) 0.432
-set ::plan(macro_grid_y) 2.16
 
 # ---------------------------------------------------------------- pins
 
@@ -57,7 +67,16 @@ set ::plan(tap_distance)     25
 # ---------------------------------------------------------------- placement
 
 set ::plan(place_density) 0.72
-set ::plan(setup_margin)  0
+
+# ---------------------------------------------------------------- repair margins
+
+# Setup margin of each repair in ps, the loss that the design specification
+# (section 8.8) allows from the stage to the next. Hold margin covers the
+# gap between one-corner-per-session sign-off and the two-corner sessions.
+set ::plan(setup_margin,place) 20
+set ::plan(setup_margin,cts)   15
+set ::plan(setup_margin,grt)   15
+set ::plan(hold_margin)        15
 
 # ---------------------------------------------------------------- scan
 

@@ -17,7 +17,7 @@ CHECK_DB ?= $(lastword $(wildcard $(addprefix $(CHECKS_RESULTS)/,3_place.odb 4_c
 
 CHECKS_OPENROAD = timeout 900 $(OPENROAD) -exit -no_init -no_splash -threads $(CHECKS_THREADS)
 
-.PHONY: checks fourstate scan-shift vt-share rc-fit stage-margins
+.PHONY: checks fourstate scan-shift vt-share rc-fit rc-fit-refresh stage-margins records
 
 checks: fourstate scan-shift vt-share rc-fit stage-margins
 
@@ -38,25 +38,29 @@ vt-share:
 
 # ---------------------------------------------------------------- layer RC
 
+# The correlation estimates with the committed fit, which the flow read.
+# A fresh fit of the same database is written beside it, and only
+# rc-fit-refresh puts one into the flow.
 RC_FIT_ODB   ?= $(CHECKS_RESULTS)/5_2_route.odb
 RC_FIT_OUT   := $(CHECKS_OUT)/rc_fit
-RC_FIT_TCL   ?= $(CHECKS_ROOT)/flow/setup/layer_rc_fit.tcl
-RC_FIT_TABLE ?= $(CHECKS_ROOT)/runs/rc_fit.rst
+RC_FIT_USED  ?= $(CHECKS_ROOT)/flow/setup/layer_rc_fit.tcl
 
 RC_FIT_ENV = FLOW_VARS=$(CHECKS_VARS) CHECK_ODB=$(RC_FIT_ODB) RC_FIT_OUT=$(RC_FIT_OUT) \
              RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-             SDC_FILE=$(CHECKS_ROOT)/constraints/ebp_func.sdc LAYER_RC_FIT=$(RC_FIT_TCL)
+             SDC_FILE=$(CHECKS_ROOT)/constraints/ebp_func.sdc LAYER_RC_FIT=$(RC_FIT_USED)
 
 # The table is written also when the correlation misses its target.
-rc-fit: $(CHECKS_VARS)
+rc-fit:
 	@test -f $(RC_FIT_ODB) || { echo "FAIL  database     $(RC_FIT_ODB) missing"; echo "RC FIT FAIL"; exit 1; }
+	@test -f $(CHECKS_VARS) || { echo "FAIL  settings     $(CHECKS_VARS) missing"; echo "RC FIT FAIL"; exit 1; }
 	rm -rf $(RC_FIT_OUT) && mkdir -p $(RC_FIT_OUT)
 	cd $(CHECKS_ROOT) && $(RC_FIT_ENV) RC_FIT_STEP=extract $(CHECKS_OPENROAD) flow/checks/rc_fit.tcl > $(RC_FIT_OUT)/extract.log 2>&1 || \
 	  { tail -n 20 $(RC_FIT_OUT)/extract.log; echo "RC FIT FAIL"; exit 1; }
 	cd $(CHECKS_ROOT) && $(PYTHON_EXE) flow/setup/fit_layer_rc.py fit \
 	  --platform $(FLOW_HOME)/platforms/asap7/setRC.tcl \
 	  --lengths $(RC_FIT_OUT)/net_lengths.csv --spef $(RC_FIT_OUT)/extracted.spef \
-	  --database $(RC_FIT_ODB) --tcl $(RC_FIT_TCL) --summary $(RC_FIT_OUT)/fit.json
+	  --database $(RC_FIT_ODB) --tcl $(RC_FIT_OUT)/layer_rc_fit.tcl --summary $(RC_FIT_OUT)/fit.json
+	@test -f $(RC_FIT_USED) || { echo "FAIL  layer RC     $(RC_FIT_USED) missing"; echo "RC FIT FAIL"; exit 1; }
 	cd $(CHECKS_ROOT) && $(RC_FIT_ENV) RC_FIT_STEP=estimate $(CHECKS_OPENROAD) flow/checks/rc_fit.tcl > $(RC_FIT_OUT)/estimate.log 2>&1 || \
 	  { tail -n 20 $(RC_FIT_OUT)/estimate.log; echo "RC FIT FAIL"; exit 1; }
 	@grep -E '^(PASS|FAIL| {6})' $(RC_FIT_OUT)/estimate.log
@@ -64,8 +68,15 @@ rc-fit: $(CHECKS_VARS)
 	  status=$$?; \
 	  grep -E '^(PASS|FAIL|RC FIT| {6})' $(RC_FIT_OUT)/compare.log || tail -n 20 $(RC_FIT_OUT)/compare.log; \
 	  test -f $(RC_FIT_OUT)/correlation.csv && cd $(CHECKS_ROOT) && $(PYTHON_EXE) flow/setup/fit_layer_rc.py table \
-	    --summary $(RC_FIT_OUT)/fit.json --correlation $(RC_FIT_OUT)/correlation.csv --out $(RC_FIT_TABLE); \
+	    --summary $(RC_FIT_OUT)/fit.json --correlation $(RC_FIT_OUT)/correlation.csv \
+	    --used $(RC_FIT_USED) --out $(RC_FIT_OUT)/rc_fit.rst; \
 	  exit $$status
+
+# A new fit for the flow, committed on its own
+rc-fit-refresh:
+	$(MAKE) --no-print-directory rc-fit RC_FIT_USED=$(RC_FIT_OUT)/layer_rc_fit.tcl
+	cp $(RC_FIT_OUT)/layer_rc_fit.tcl $(CHECKS_ROOT)/flow/setup/layer_rc_fit.tcl
+	cp $(RC_FIT_OUT)/rc_fit.rst $(CHECKS_ROOT)/runs/rc_fit.rst
 
 # ---------------------------------------------------------------- stage margins
 
@@ -73,10 +84,20 @@ rc-fit: $(CHECKS_VARS)
 STAGE_REPORTS ?= $(CHECKS_ROOT)/build/ebp/reports
 STAGE_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/ebp/report.json
 
-stage-margins: $(CHECKS_VARS)
+stage-margins:
+	@test -f $(CHECKS_VARS) || { echo "FAIL  settings     $(CHECKS_VARS) missing"; echo "STAGE MARGINS FAIL"; exit 1; }
 	cd $(CHECKS_ROOT) && FLOW_VARS=$(CHECKS_VARS) RESULTS_DIR=$(CHECKS_RESULTS) REPORTS_DIR=$(STAGE_REPORTS) \
 	  SDC_FILE=$(CHECKS_ROOT)/constraints/ebp_func.sdc \
 	  $(CHECKS_OPENROAD) flow/checks/synth_timing.tcl > $(STAGE_REPORTS)/1_synth_timing.log 2>&1 || \
 	  { tail -n 20 $(STAGE_REPORTS)/1_synth_timing.log; echo "STAGE MARGINS FAIL"; exit 1; }
 	$(PYTHON_EXE) $(CHECKS_ROOT)/flow/checks/stage_margins.py --reports $(STAGE_REPORTS) --signoff $(STAGE_SIGNOFF) \
-	  --table $(CHECKS_ROOT)/runs/stage_margins.rst
+	  --table $(CHECKS_OUT)/stage_margins.rst
+
+# ---------------------------------------------------------------- run records
+
+# Tables of the last sign-off run, copied into runs/ for a commit of their own
+records:
+	@test -f $(CHECKS_OUT)/stage_margins.rst && test -f $(RC_FIT_OUT)/rc_fit.rst || \
+	  { echo "records: run make checks first"; exit 1; }
+	cp $(CHECKS_OUT)/stage_margins.rst $(CHECKS_ROOT)/runs/stage_margins.rst
+	cp $(RC_FIT_OUT)/rc_fit.rst $(CHECKS_ROOT)/runs/rc_fit.rst

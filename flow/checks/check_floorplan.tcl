@@ -69,6 +69,15 @@ item [expr {abs($ratio - $target(aspect)) <= $target(aspect_tolerance)}] "outlin
 lassign $target(die) frozen_width frozen_height
 item [expr {abs([um [$die dx]] - $frozen_width) < 0.005 && abs([um [$die dy]] - $frozen_height) < 0.005}] \
   "frozen outline" [format "%.2f x %.2f um, frozen %.2f x %.2f um" [um [$die dx]] [um [$die dy]] $frozen_width $frozen_height]
+item [expr {$::plan(die) eq $target(die)}] "setting outline" $::plan(die)
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set core_ok 1
+foreach value $core_box planned $::plan(core) {
+  if {abs($value - $planned) > 0.001} {
+    set core_ok 0
+  }
+}
+item $core_ok "frozen core" "[format {%.3f %.3f %.3f %.3f} {*}$core_box] um, frozen $::plan(core)"
 
 # Starting utilization counts the synthesized cells at scan-flop area and
 # the macros against the core
@@ -158,6 +167,16 @@ foreach role {index_queue tag_table pool} {
     lassign [logic_side $inst] toward west east
     item [expr {[facing $inst] eq $side && $toward eq $side}] "macro orientation" \
       "[plain [$inst getName]] [$inst getOrient], pins $side, cells west $west, east $east"
+    set origin {}
+    foreach {origin_pattern x y} $::plan(macro_origins) {
+      if {[string match $origin_pattern [plain [$inst getName]]]} {
+        set origin [list $x $y]
+      }
+    }
+    set location [$inst getLocation]
+    item [expr {[llength $origin] && abs([um [lindex $location 0]] - [lindex $origin 0]) < 0.001 && \
+                abs([um [lindex $location 1]] - [lindex $origin 1]) < 0.001}] "macro origin" \
+      [format "%s at %.3f %.3f, frozen %s" [plain [$inst getName]] [um [lindex $location 0]] [um [lindex $location 1]] $origin]
     incr index
   }
 }

@@ -162,11 +162,10 @@ report_stage_timing "after the tree, before repair"
 
 # ---------------------------------------------------------------- timing repair
 
-# Hold margin covers the gap between one-corner-per-session sign-off and
-# this two-corner session. The register file inputs need about 50 ps of
-# hold, which the Liberty checks give.
-set setup_margin 5
-set hold_margin  15
+# The register file inputs need about 50 ps of hold, which the Liberty
+# checks give.
+set setup_margin $::plan(setup_margin,cts)
+set hold_margin  $::plan(hold_margin)
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose

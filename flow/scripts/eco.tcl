@@ -150,6 +150,6 @@ if {$repaired} {
 }
 report_stage_timing "extracted, after repair"
 write_summary 5_3_eco [concat [timing_figures] [utilization_figures] \
-  [list repaired $repaired hold_buffers [count_instances_like hold*]]]
+  [list repaired $repaired port_buffers [llength $port_buffers] hold_buffers [count_instances_like hold*]]]
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} \
   -format full_clock_expanded > [file join $::reports_dir 5_3_eco_hold.rpt]

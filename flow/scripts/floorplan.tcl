@@ -114,112 +114,69 @@ foreach band $::plan(bands) {
   set content($band) [expr {$content($band) * ($placed + $glue) / $placed}]
 }
 
-set site_width 0.054
-set row_height 0.27
-set margin $::plan(core_margin)
-# The die, margins included, takes the aspect ratio
-set core_target [expr {($placed + $glue) / $::plan(utilization)}]
-set aspect $::plan(aspect)
-set sum [expr {2 * $margin * ($aspect - 1)}]
-set height [expr {(-$sum + sqrt($sum * $sum + 4 * $aspect * $core_target)) / (2 * $aspect)}]
-set core_height [expr {round($height / $row_height) * $row_height}]
-set core_width  [expr {round($core_target / $core_height / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
+lassign $::plan(die) die_width die_height
+lassign $::plan(core) core_x0 core_y0 core_x1 core_y1
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]] \
+  -core_area $::plan(core) \
   -site $::flow(PLACE_SITE)
 source $::flow(MAKE_TRACKS)
 
-set core_x0 $margin
-set core_y0 $margin
-set core_x1 [expr {$margin + $core_width}]
-set core_y1 [expr {$margin + $core_height}]
-
 # ---------------------------------------------------------------- bands
 
+# The frozen band edges, with the starting utilization that each band
+# gets from the current netlist
 set handle [open [file join $::reports_dir 2_1_floorplan_bands.rpt] w]
 puts $handle [format "%-8s %9s %9s %9s %11s %8s" band x0_um x1_um width_um content_um2 util_pct]
-set x $core_x0
-foreach band $::plan(bands) {
-  set width [expr {$content($band) / ($::plan(utilization) * $core_height)}]
-  set band_x0($band) $x
-  set band_x1($band) [expr {$x + $width}]
-  set x $band_x1($band)
+foreach band $::plan(bands) x0 [lrange $::plan(band_edges) 0 end-1] x1 [lrange $::plan(band_edges) 1 end] {
+  set band_x0($band) $x0
+  set band_x1($band) $x1
+  set width [expr {$x1 - $x0}]
+  set band_util($band) [expr {100.0 * $content($band) / ($width * $core_height)}]
+  puts $handle [format "%-8s %9.2f %9.2f %9.2f %11.1f %8.1f" $band $x0 $x1 $width $content($band) $band_util($band)]
 }
-set band_x1(east) $core_x1
-foreach band $::plan(bands) {
-  set width [expr {$band_x1($band) - $band_x0($band)}]
-  puts $handle [format "%-8s %9.2f %9.2f %9.2f %11.1f %8.1f" $band $band_x0($band) $band_x1($band) $width \
-    $content($band) [expr {100.0 * $content($band) / ($width * $core_height)}]]
-}
+set start_util [expr {100.0 * ($placed + $glue) / ($core_width * $core_height)}]
 puts $handle [format "core %.2f x %.2f um (%.1f um2), die %.2f x %.2f um, ratio %.2f" \
   $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height [expr {$die_width / $die_height}]]
+puts $handle [format "starting utilization %.1f%% of the frozen core" $start_util]
 puts $handle [format "glue logic at the top level: %.1f um2, divided in proportion" $glue]
 close $handle
+puts [format "floorplan: starting utilization %.1f%% of the frozen core" $start_util]
 
 # ---------------------------------------------------------------- macro placement
 
-proc snap_down {value grid} {
-  return [expr {floor($value / $grid + 1e-9) * $grid}]
-}
-
-proc snap_up {value grid} {
-  return [expr {ceil($value / $grid - 1e-9) * $grid}]
-}
-
 # Every fakeregfile pin lies on the west edge of its LEF, so a macro whose
 # pins face east is mirrored about the y axis.
-proc place_macro_at {inst x y side} {
-  $inst setOrient [expr {$side eq "east" ? "MY" : "R0"}]
-  $inst setLocation [dbu $x] [dbu $y]
-  $inst setPlacementStatus FIRM
-}
-
-set grid_x $::plan(macro_grid_x)
-set grid_y $::plan(macro_grid_y)
-
-# Index queue north-west and tag table south-west
 set index_queue [find_macros index_queue]
 set tag_table   [find_macros tag_table]
-if {[llength $index_queue] != 1 || [llength $tag_table] != 1} {
-  error "floorplan: index queue or tag table not found"
+set pool        [find_macros pool]
+if {[llength $index_queue] != 1 || [llength $tag_table] != 1 || [llength $pool] != 4} {
+  error "floorplan: macros not found by role"
 }
-set west_x [snap_up [expr {$core_x0 + $::plan(west_channel)}] $grid_x]
-set height [microns [[$index_queue getMaster] getHeight]]
-place_macro_at $index_queue $west_x [snap_down [expr {$core_y1 - $height}] $grid_y] [lindex $::plan(macro,index_queue) 3]
-place_macro_at $tag_table $west_x [snap_up $core_y0 $grid_y] [lindex $::plan(macro,tag_table) 3]
-
-# Pooling macros in two columns in the middle of their band, 0 and 2 north,
-# with the lanes in the channel between them. The channel is sized by the
-# lanes' own area.
-set pool [find_macros pool]
-if {[llength $pool] != 4} {
-  error "floorplan: [llength $pool] pooling macros found, 4 expected"
-}
-set lane_area 0.0
-foreach unit [array names unit_scan] {
-  foreach pattern $::plan(lane_channel_units) {
-    if {[string match $pattern $unit]} {
-      set lane_area [expr {$lane_area + $unit_scan($unit)}]
+foreach role {index_queue tag_table pool} {
+  set sides [lindex $::plan(macro,$role) 3]
+  set index 0
+  foreach inst [find_macros $role] {
+    set name [string map {"\\" ""} [$inst getName]]
+    set origin {}
+    foreach {pattern x y} $::plan(macro_origins) {
+      if {[string match $pattern $name]} {
+        set origin [list $x $y]
+      }
     }
+    if {![llength $origin]} {
+      error "floorplan: no frozen origin for $name"
+    }
+    set side [lindex $sides [expr {min($index, [llength $sides] - 1)}]]
+    $inst setOrient [expr {$side eq "east" ? "MY" : "R0"}]
+    $inst setLocation [dbu [lindex $origin 0]] [dbu [lindex $origin 1]]
+    $inst setPlacementStatus FIRM
+    incr index
   }
 }
-set channel [expr {$lane_area / ($::plan(utilization) * $core_height) + 2 * $::plan(macro_halo)}]
-set width   [microns [[[lindex $pool 0] getMaster] getWidth]]
-set height  [microns [[[lindex $pool 0] getMaster] getHeight]]
-set centre  [expr {($band_x0(middle) + $band_x1(middle)) / 2}]
-set left_x  [snap_down [expr {$centre - $channel / 2 - $width}] $grid_x]
-set right_x [snap_up [expr {$centre + $channel / 2}] $grid_x]
-set north_y [snap_down [expr {$core_y1 - $height}] $grid_y]
-set south_y [snap_up $core_y0 $grid_y]
-set sides [lindex $::plan(macro,pool) 3]
-place_macro_at [lindex $pool 0] $left_x  $north_y [lindex $sides 0]
-place_macro_at [lindex $pool 1] $left_x  $south_y [lindex $sides 1]
-place_macro_at [lindex $pool 2] $right_x $north_y [lindex $sides 2]
-place_macro_at [lindex $pool 3] $right_x $south_y [lindex $sides 3]
 
 # Keep-outs, clipped to the core
 set halo $::plan(macro_halo)
@@ -331,9 +288,10 @@ global_connect
 
 set figures [concat [list die_width_um [format %.2f $die_width] die_height_um [format %.2f $die_height] \
   core_width_um [format %.2f $core_width] core_height_um [format %.2f $core_height] \
-  scan_flops $swapped] [utilization_figures] [timing_figures]]
+  scan_flops $swapped start_utilization_pct [format %.1f $start_util]] [utilization_figures] [timing_figures]]
 foreach band $::plan(bands) {
   lappend figures band_${band}_um [format "%.2f..%.2f" $band_x0($band) $band_x1($band)]
+  lappend figures band_${band}_start_pct [format %.1f $band_util($band)]
 }
 write_summary 2_1_floorplan $figures
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [file join $::reports_dir 2_1_floorplan_setup.rpt]

@@ -30,8 +30,8 @@ report_stage_timing "after global route, before repair"
 
 # ---------------------------------------------------------------- repair on routed estimates
 
-set setup_margin 5
-set hold_margin  15
+set setup_margin $::plan(setup_margin,grt)
+set hold_margin  $::plan(hold_margin)
 
 repair_design
 global_route -start_incremental

@@ -13,6 +13,39 @@ read_constraints
 set block [ord::get_db_block]
 set_routing_layers -signal [join $::plan(signal_layers) -] -clock [join $::plan(clock_layers) -]
 
+# ---------------------------------------------------------------- port buffers
+
+# Every input but the clock and every output gets a buffer at its pin, so
+# that the block's input capacitance and output drive do not depend on the
+# logic behind them, and repair and the tree see them. buffer_ports skips
+# scan_en, which the case analysis holds, so it is buffered by name. The
+# buffers are kept from repair, which would otherwise remove some.
+set primary [lindex $::flow(VT_LIST) 0]
+set suffix  [string range $primary 0 end-2]
+set before [llength [$block getInsts]]
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$suffix
+set scan_enable [[$block findBTerm scan_en] getNet]
+insert_buffer -net [$scan_enable getName] -buffer_cell BUFx4_ASAP7_75t_$suffix -buffer_name scan_en_port_buffer
+
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] eq "clk" || [$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    incr port_buffers
+  }
+}
+puts "place: [expr {[llength [$block getInsts]] - $before}] port buffers inserted, $port_buffers at their pins"
+
 # ---------------------------------------------------------------- repair
 
 estimate_parasitics -placement
@@ -24,7 +57,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-repair_timing -setup -setup_margin $::plan(setup_margin) -repair_tns 50
+repair_timing -setup -setup_margin $::plan(setup_margin,place) -repair_tns 50
 
 # ---------------------------------------------------------------- legal placement
 
@@ -124,7 +157,7 @@ set drv_violations [regexp -all {VIOLATED} [read $handle]]
 close $handle
 
 write_summary 3_place [concat [timing_figures] [utilization_figures] $band_figures \
-  [list drv_violations $drv_violations scan_flops $flops other_flops $sequential_other \
+  [list drv_violations $drv_violations port_buffers $port_buffers scan_flops $flops other_flops $sequential_other \
         scan_chains $::plan(scan_chains)]]
 
 # ---------------------------------------------------------------- checks

@@ -257,6 +257,13 @@ proc connect_scan_chains {members chain_file} {
       $scan_in connect $previous
     }
 
+    # A chain stitched again starts behind the port buffer
+    set loads [$previous getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set buffer [[lindex $loads 0] getInst]
+      set previous [[$buffer findITerm Y] getNet]
+    }
+
     puts $handle "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $flops]"
     foreach flop $flops {
       set si [$flop findITerm SI]
