@@ -259,7 +259,7 @@ proc connect_scan_chains {members chain_file} {
 
     # A chain stitched again starts behind the port buffer
     set loads [$previous getITerms]
-    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       set buffer [[lindex $loads 0] getInst]
       set previous [[$buffer findITerm Y] getNet]
     }
