@@ -11,7 +11,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/ebp.toml
 SO_OUT  := build/signoff
 
-.PHONY: test ci model-test vectors unit bench mutants early signoff signoff-run
+.PHONY: test ci model-test vectors unit bench mutants early signoff signoff-run release
 
 # ---------------------------------------------------------------- tests
 
@@ -52,6 +52,14 @@ signoff: layout
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(EBP_FINAL)/ebp_final.odb
 	$(MAKE) --no-print-directory clock-report CHECK_ODB=$(EBP_FINAL)/ebp_final.odb
+	$(MAKE) --no-print-directory stage-table
+	$(MAKE) --no-print-directory unit-spread
+	$(MAKE) --no-print-directory unit-spread UNIT_ODB=$(EBP_RESULTS)/6_final.odb UNIT_SPEF=$(EBP_RESULTS)/6_final.spef
 
+# RECORD=1 renews the main figures in runs/signoff.csv, for a commit of its
+# own; without it the run writes only under build/.
 signoff-run:
-	$(SIGNOFF) run $(CONFIG) --out $(SO_OUT)/ebp
+	$(SIGNOFF) run $(CONFIG) $(if $(RECORD),--record) --out $(SO_OUT)/ebp
+
+release:
+	$(SIGNOFF) run $(CONFIG) --release --out $(SO_OUT)/release

@@ -17,7 +17,7 @@ CHECK_DB ?= $(lastword $(wildcard $(addprefix $(CHECKS_RESULTS)/,3_place.odb 4_c
 
 CHECKS_OPENROAD = timeout 900 $(OPENROAD) -exit -no_init -no_splash -threads $(CHECKS_THREADS)
 
-.PHONY: checks fourstate scan-shift vt-share rc-fit rc-fit-refresh stage-margins records
+.PHONY: checks fourstate scan-shift vt-share rc-fit rc-fit-refresh stage-margins records stage-table unit-spread
 
 checks: fourstate scan-shift vt-share rc-fit stage-margins
 
@@ -94,6 +94,23 @@ stage-margins:
 	  --table $(CHECKS_OUT)/stage_margins.rst
 
 # ---------------------------------------------------------------- run records
+
+# Stage figures and wall times of the layout run in build/ebp
+stage-table:
+	@mkdir -p $(CHECKS_OUT)
+	$(PYTHON_EXE) $(CHECKS_ROOT)/flow/checks/stage_table.py --reports $(STAGE_REPORTS) \
+	  --logs $(CHECKS_ROOT)/build/ebp/logs > $(CHECKS_OUT)/stage_table.rst
+	@cat $(CHECKS_OUT)/stage_table.rst
+
+# Placement spread and slack of each unit
+UNIT_ODB ?= $(CHECKS_RESULTS)/3_place.odb
+
+unit-spread:
+	@mkdir -p $(CHECKS_OUT)
+	cd $(CHECKS_ROOT) && FLOW_VARS=$(CHECKS_VARS) RESULTS_DIR=$(CHECKS_RESULTS) REPORTS_DIR=$(CHECKS_OUT) \
+	  SDC_FILE=$(CHECKS_ROOT)/constraints/ebp_func.sdc CHECK_ODB=$(UNIT_ODB) CHECK_SPEF=$(UNIT_SPEF) \
+	  UNIT_SPREAD_OUT=$(CHECKS_OUT)/unit_spread_$(basename $(notdir $(UNIT_ODB))).rpt \
+	  $(CHECKS_OPENROAD) flow/checks/unit_spread.tcl
 
 # Tables of the last sign-off run, copied into runs/ for a commit of their own
 records:

@@ -27,6 +27,9 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$suffix
 set scan_enable [[$block findBTerm scan_en] getNet]
 insert_buffer -net [$scan_enable getName] -buffer_cell BUFx4_ASAP7_75t_$suffix -buffer_name scan_en_port_buffer
 
+# Supplies first, because global_connect passes over dont-touch cells
+global_connect
+
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
