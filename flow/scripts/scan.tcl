@@ -291,9 +291,12 @@ proc reconnect_scan_out {port last_net} {
     }
   }
   if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] && [llength [$net getITerms]] == 1} {
+    set kept [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
     set input [$driver findITerm A]
     $input disconnect
     $input connect $last_net
+    $driver setDoNotTouch $kept
     return
   }
   $port disconnect
