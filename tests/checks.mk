@@ -86,6 +86,7 @@ STAGE_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/ebp/report.json
 
 stage-margins:
 	@test -f $(CHECKS_VARS) || { echo "FAIL  settings     $(CHECKS_VARS) missing"; echo "STAGE MARGINS FAIL"; exit 1; }
+	@mkdir -p $(CHECKS_OUT)
 	cd $(CHECKS_ROOT) && FLOW_VARS=$(CHECKS_VARS) RESULTS_DIR=$(CHECKS_RESULTS) REPORTS_DIR=$(STAGE_REPORTS) \
 	  SDC_FILE=$(CHECKS_ROOT)/constraints/ebp_func.sdc \
 	  $(CHECKS_OPENROAD) flow/checks/synth_timing.tcl > $(STAGE_REPORTS)/1_synth_timing.log 2>&1 || \

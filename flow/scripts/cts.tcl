@@ -167,7 +167,7 @@ report_stage_timing "after the tree, before repair"
 set setup_margin $::plan(setup_margin,cts)
 set hold_margin  $::plan(hold_margin)
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 
 # ---------------------------------------------------------------- legal placement

@@ -84,7 +84,7 @@ if {[llength $port_buffers] || $setup_slack < $setup_margin || $hold_slack < $ho
   estimate_parasitics -placement
   report_stage_timing "placement estimates, port buffers inserted"
   repair_design
-  repair_timing -setup -setup_margin [expr {$setup_margin + 6}] -verbose
+  repair_timing -setup -setup_margin [expr {$setup_margin + 6}] -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $hold_margin -setup_margin [expr {$setup_margin + 6}] -verbose
   report_stage_timing "placement estimates, after repair"
 

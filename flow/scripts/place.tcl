@@ -18,17 +18,14 @@ set_routing_layers -signal [join $::plan(signal_layers) -] -clock [join $::plan(
 # Every input but the clock and every output gets a buffer at its pin, so
 # that the block's input capacitance and output drive do not depend on the
 # logic behind them, and repair and the tree see them. buffer_ports skips
-# scan_en, which the case analysis holds, so it is buffered by name. The
-# buffers are kept from repair, which would otherwise remove some.
+# scan_en, which the case analysis holds, so it is buffered by name. Setup
+# repair skips buffer removal from here on, so that the port buffers stay.
 set primary [lindex $::flow(VT_LIST) 0]
 set suffix  [string range $primary 0 end-2]
 set before [llength [$block getInsts]]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_$suffix
 set scan_enable [[$block findBTerm scan_en] getNet]
 insert_buffer -net [$scan_enable getName] -buffer_cell BUFx4_ASAP7_75t_$suffix -buffer_name scan_en_port_buffer
-
-# Supplies first, because global_connect passes over dont-touch cells
-global_connect
 
 set port_buffers 0
 foreach bterm [$block getBTerms] {
@@ -43,7 +40,6 @@ foreach bterm [$block getBTerms] {
     set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
     incr port_buffers
   }
 }
@@ -60,7 +56,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-repair_timing -setup -setup_margin $::plan(setup_margin,place) -repair_tns 50
+repair_timing -setup -setup_margin $::plan(setup_margin,place) -repair_tns 50 -skip_buffer_removal
 
 # ---------------------------------------------------------------- legal placement
 
