@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh : scan shift simulation of the stitched netlist
+# run.sh : chain order and scan shift of the stitched netlist
 # ============================================================================
 
 set -u
@@ -41,7 +41,8 @@ SCAN_ODB=$SCAN_ODB SCAN_CHAINS=$SCAN_CHAINS SCAN_OUT=$out \
   timeout 300 openroad -exit -no_init -threads 4 tests/scan/write_netlist.tcl > "$out/openroad.log" 2>&1
 status=$?
 grep -E '^(PASS|FAIL)  ' "$out/openroad.log"
-[ $status -eq 0 ] || fail "netlist and chain list, log in $out/openroad.log"
+[ $status -eq 0 ] || fail "netlist, chain list or chain order, log in $out/openroad.log"
+grep -q '^PASS  chain order' "$out/openroad.log" || fail "chain order not traced, log in $out/openroad.log"
 test -s "$out/lengths.txt" || fail "no chain lengths read"
 
 # SCAN_NETLIST replaces the database's netlist, for example with a scratch

@@ -1,5 +1,5 @@
 # ============================================================================
-# write_netlist.tcl : scan netlist and chain list from a database
+# write_netlist.tcl : scan netlist and traced chain order from a database
 # ============================================================================
 
 set odb_file   $::env(SCAN_ODB)
@@ -115,17 +115,13 @@ proc single_input {master} {
   global single
   set name [$master getName]
   if {![info exists single($name)]} {
-    set inputs 0
-    set outputs 0
+    set pins {}
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
-      switch [$mterm getIoType] {
-        INPUT   { incr inputs }
-        OUTPUT  { incr outputs }
-        default { incr inputs 2 }
+      if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+        lappend pins [$mterm getIoType]
       }
     }
-    set single($name) [expr {$inputs == 1 && $outputs == 1}]
+    set single($name) [expr {[lsort $pins] eq {INPUT OUTPUT}}]
   }
   return $single($name)
 }
