@@ -48,6 +48,7 @@ ci:
 signoff: layout
 	$(MAKE) --no-print-directory views layout-picture
 	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory view-check
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(EBP_FINAL)/ebp_final.odb

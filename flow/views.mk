@@ -2,34 +2,117 @@
 # views.mk : hand-off views of the final database
 # ============================================================================
 
-.PHONY: views
+.PHONY: views views-inputs view-check
+
+# ---------------------------------------------------------------- inputs
+
+# The views read what the final stage built and never start a rebuild of
+# it, so every view is written again on each call. Logs follow EBP_VIEWS.
+EBP_VIEWS     ?= $(EBP_FINAL)/views
+VIEWS_LOGS    ?= $(EBP_VIEWS)/logs
+VIEWS_RUN     ?= Layout 4
+VIEWS_THREADS ?= 4
+VIEWS_ODB     ?= $(EBP_RESULTS)/6_final.odb
+VIEWS_NETLIST ?= $(EBP_RESULTS)/6_final.v
+VIEWS_GDS     ?= $(EBP_FINAL)/ebp_final.gds
+VIEWS_VARS    ?= $(EBP_OBJECTS)/flow_vars.tcl
+
+VIEWS_SLOW_SDC := $(EBP_VIEWS)/ebp_func.sdc $(EBP_VIEWS)/ebp_shift.sdc
+VIEWS_FAST_SDC := $(EBP_VIEWS)/ebp_func_fast.sdc $(EBP_VIEWS)/ebp_shift_fast.sdc
+VIEWS_ALL      := $(EBP_VIEWS)/ebp.v $(EBP_VIEWS)/ebp.spef $(VIEWS_SLOW_SDC) $(VIEWS_FAST_SDC) \
+                  $(EBP_VIEWS)/ebp_slow.lib $(EBP_VIEWS)/ebp_fast.lib $(EBP_VIEWS)/ebp.lef $(EBP_VIEWS)/ebp.gds
+
+# One session, with its log, and the log's tail when it fails
+define view_session
+	@echo "views $(1): log in $(VIEWS_LOGS)/$(1).log"
+	@cd $(EBP_ROOT) && FLOW_VARS=$(VIEWS_VARS) VIEW_ODB=$(VIEWS_ODB) VIEW_SPEF=$(EBP_VIEWS)/ebp.spef \
+	  VIEW_LOGS=$(VIEWS_LOGS) VIEW_LIBERTY_DIR=$(VIEWS_LOGS)/liberty_$(1) $(2) \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(VIEWS_THREADS) $(EBP_FLOW_DIR)/scripts/$(3) \
+	  > $(VIEWS_LOGS)/$(1).log 2>&1 || \
+	  { tail -n 30 $(VIEWS_LOGS)/$(1).log; echo "views $(1) FAILED"; exit 1; }
+endef
 
 # ---------------------------------------------------------------- hand-off views
 
-# Netlist, SDC and SPEF come from the final stage. The timing views are
-# written from the functional SDC without its driving cells.
-EBP_VIEWS ?= $(EBP_FINAL)/views
+views: $(VIEWS_ALL)
+	@ls -l $(VIEWS_ALL)
 
-views: $(EBP_VIEWS)/ebp_slow.lib $(EBP_VIEWS)/ebp_fast.lib $(EBP_VIEWS)/ebp.lef $(EBP_VIEWS)/ebp.gds
-	cp $(EBP_RESULTS)/6_final.v $(EBP_RESULTS)/6_final.spef $(EBP_VIEWS)/
-	cp $(EBP_SDC) $(EBP_ROOT)/constraints/ebp_shift.sdc $(EBP_VIEWS)/
-	@ls -l $(EBP_VIEWS)
+views-inputs:
+	@for file in $(VIEWS_ODB) $(VIEWS_NETLIST) $(VIEWS_GDS) $(VIEWS_VARS); do \
+	  test -f $$file || { echo "views: $$file missing, run the layout first"; exit 1; }; \
+	done
+	@mkdir -p $(EBP_VIEWS) $(VIEWS_LOGS)
 
-$(EBP_OBJECTS)/ebp_views.sdc: $(EBP_SDC)
-	@mkdir -p $(EBP_OBJECTS)
-	grep -v '^set_driving_cell' $< > $@
+# Copies
+$(EBP_VIEWS)/ebp.v: views-inputs
+	cp $(VIEWS_NETLIST) $@
 
-$(EBP_VIEWS)/ebp_%.lib: $(EBP_RESULTS)/6_final.odb $(EBP_OBJECTS)/ebp_views.sdc $(EBP_FLOW_DIR)/scripts/views.tcl
-	@mkdir -p $(EBP_VIEWS)
-	cd $(EBP_ROOT) && FLOW_VARS=$(EBP_OBJECTS)/flow_vars.tcl \
-	  RESULTS_DIR=$(EBP_RESULTS) REPORTS_DIR=$(EBP_REPORTS) SDC_FILE=$(EBP_SDC) \
-	  VIEW_CORNER=$* VIEW_SDC=$(EBP_OBJECTS)/ebp_views.sdc VIEW_DIR=$(EBP_VIEWS) \
-	  $(OPENROAD) -exit -no_init -threads $(THREADS) $(EBP_FLOW_DIR)/scripts/views.tcl > $(EBP_LOGS)/6_views_$*.log 2>&1 || \
-	  { tail -n 30 $(EBP_LOGS)/6_views_$*.log; echo "views $* FAILED"; exit 1; }
+$(EBP_VIEWS)/ebp.gds: views-inputs
+	cp $(VIEWS_GDS) $@
 
-# The slow session writes the abstract too
+# Extracted once, as sign-off extracts for each of its corners
+$(EBP_VIEWS)/ebp.spef: views-inputs $(EBP_FLOW_DIR)/scripts/views_spef.tcl
+	$(call view_session,spef,,views_spef.tcl)
+
+# Mode constraints, a file for each corner
+VIEWS_SDC_SCRIPTS := $(addprefix $(EBP_FLOW_DIR)/scripts/,views_sdc.tcl views_liberty.tcl)
+
+$(VIEWS_SLOW_SDC): $(EBP_VIEWS)/ebp_%.sdc: $(EBP_VIEWS)/ebp.spef $(VIEWS_SDC_SCRIPTS)
+	$(call view_session,sdc_$*_slow,VIEW_CORNER=slow VIEW_MODE=$* VIEW_RUN="$(VIEWS_RUN)" \
+	  VIEW_SDC_IN=$(EBP_ROOT)/constraints/ebp_$*.sdc VIEW_SDC_OUT=$@,views_sdc.tcl)
+
+$(VIEWS_FAST_SDC): $(EBP_VIEWS)/ebp_%_fast.sdc: $(EBP_VIEWS)/ebp.spef $(VIEWS_SDC_SCRIPTS)
+	$(call view_session,sdc_$*_fast,VIEW_CORNER=fast VIEW_MODE=$* VIEW_RUN="$(VIEWS_RUN)" \
+	  VIEW_SDC_IN=$(EBP_ROOT)/constraints/ebp_$*.sdc VIEW_SDC_OUT=$@,views_sdc.tcl)
+
+# The timing models take the functional SDC of their corner without its
+# driving cells. The slow session writes the abstract too.
+$(EBP_VIEWS)/ebp_slow.lib: $(EBP_VIEWS)/ebp_func.sdc
+$(EBP_VIEWS)/ebp_fast.lib: $(EBP_VIEWS)/ebp_func_fast.sdc
+
+$(EBP_VIEWS)/ebp_slow.lib $(EBP_VIEWS)/ebp_fast.lib: $(EBP_VIEWS)/ebp_%.lib: $(addprefix $(EBP_FLOW_DIR)/scripts/,views.tcl views_liberty.tcl)
+	grep -v '^set_driving_cell' $(filter %.sdc,$^) > $(VIEWS_LOGS)/ebp_func_$*_undriven.sdc
+	$(call view_session,lib_$*,VIEW_CORNER=$* VIEW_SDC=$(VIEWS_LOGS)/ebp_func_$*_undriven.sdc \
+	  VIEW_DIR=$(EBP_VIEWS),views.tcl)
+
 $(EBP_VIEWS)/ebp.lef: $(EBP_VIEWS)/ebp_slow.lib
 
-$(EBP_VIEWS)/ebp.gds: $(EBP_FINAL)/ebp_final.gds
-	@mkdir -p $(EBP_VIEWS)
-	cp $< $@
+# ---------------------------------------------------------------- view check
+
+# The views as integration reads them, one session for each corner, and
+# each mode SDC alone in OpenSTA, against the signed-off run. Every
+# session runs, and any failure fails the target.
+VIEW_CHECK_OUT      ?= $(VIEWS_LOGS)/check
+VIEW_CHECK_LEF      ?= $(EBP_VIEWS)/ebp.lef
+VIEW_CHECK_SLOW_LIB ?= $(EBP_VIEWS)/ebp_slow.lib
+VIEW_CHECK_FAST_LIB ?= $(EBP_VIEWS)/ebp_fast.lib
+VIEW_CHECK_SDC_DIR  ?= $(EBP_VIEWS)
+VIEW_CHECK_SIGNOFF  ?= $(EBP_ROOT)/build/signoff/ebp
+STA                 ?= sta
+
+VIEW_CHECK_ENV = FLOW_VARS=$(VIEWS_VARS) SIGNOFF_DIR=$(VIEW_CHECK_SIGNOFF) CHECK_OUT=$(VIEW_CHECK_OUT)
+
+# Corner, model, SDC
+define view_check_model
+	  $(VIEW_CHECK_ENV) VIEW_CORNER=$(1) VIEW_LEF=$(VIEW_CHECK_LEF) VIEW_LIB=$(2) VIEW_SDC=$(3) VIEW_GDS=$(EBP_VIEWS)/ebp.gds \
+	  timeout 900 $(OPENROAD) -exit -no_init -no_splash -threads $(VIEWS_THREADS) \
+	  $(EBP_FLOW_DIR)/checks/check_views.tcl || status=1;
+endef
+
+# Corner, mode, SDC
+define view_check_sdc
+	  $(VIEW_CHECK_ENV) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(3) \
+	  VIEW_NETLIST=$(EBP_VIEWS)/ebp.v VIEW_SPEF=$(EBP_VIEWS)/ebp.spef \
+	  timeout 900 $(STA) -no_splash -exit $(EBP_FLOW_DIR)/checks/check_views_sdc.tcl || status=1;
+endef
+
+view-check:
+	@mkdir -p $(VIEW_CHECK_OUT)
+	@cd $(EBP_ROOT) && status=0; \
+	$(call view_check_model,slow,$(VIEW_CHECK_SLOW_LIB),$(VIEW_CHECK_SDC_DIR)/ebp_func.sdc) \
+	$(call view_check_model,fast,$(VIEW_CHECK_FAST_LIB),$(VIEW_CHECK_SDC_DIR)/ebp_func_fast.sdc) \
+	$(call view_check_sdc,slow,func,$(VIEW_CHECK_SDC_DIR)/ebp_func.sdc) \
+	$(call view_check_sdc,slow,shift,$(VIEW_CHECK_SDC_DIR)/ebp_shift.sdc) \
+	$(call view_check_sdc,fast,func,$(VIEW_CHECK_SDC_DIR)/ebp_func_fast.sdc) \
+	$(call view_check_sdc,fast,shift,$(VIEW_CHECK_SDC_DIR)/ebp_shift_fast.sdc) \
+	if [ $$status -ne 0 ]; then echo "VIEW CHECK FAIL"; exit 1; fi; echo "VIEW CHECK PASS"
