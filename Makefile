@@ -44,18 +44,18 @@ ci:
 # ---------------------------------------------------------------- sign-off
 
 # The whole sign-off: every stage to the GDS, the command with every check,
-# then the project's own checks. It takes hours and runs outside CI.
+# then the project's own checks, each run whatever the others gave. It takes
+# hours and runs outside CI.
 signoff: layout
-	$(MAKE) --no-print-directory views layout-picture
-	$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory view-check
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(EBP_FINAL)/ebp_final.odb
-	$(MAKE) --no-print-directory clock-report CHECK_ODB=$(EBP_FINAL)/ebp_final.odb
-	$(MAKE) --no-print-directory stage-table
-	$(MAKE) --no-print-directory unit-spread
-	$(MAKE) --no-print-directory unit-spread UNIT_ODB=$(EBP_RESULTS)/6_final.odb UNIT_SPEF=$(EBP_RESULTS)/6_final.spef
+	@status=0; \
+	for step in views layout-picture signoff-run view-check checks check-floorplan \
+	    "check-floorplan FLOORPLAN_ODB=$(EBP_FINAL)/ebp_final.odb" \
+	    "clock-report CHECK_ODB=$(EBP_FINAL)/ebp_final.odb" stage-table unit-spread \
+	    "unit-spread UNIT_ODB=$(EBP_RESULTS)/6_final.odb UNIT_SPEF=$(EBP_RESULTS)/6_final.spef"; do \
+	  echo "==== signoff: $$step"; \
+	  $(MAKE) --no-print-directory -k $$step || { status=1; echo "==== signoff: $$step FAILED"; }; \
+	done; \
+	exit $$status
 
 # RECORD=1 renews the main figures in runs/signoff.csv, for a commit of its
 # own; without it the run writes only under build/.

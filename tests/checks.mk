@@ -111,7 +111,7 @@ unit-spread:
 	cd $(CHECKS_ROOT) && FLOW_VARS=$(CHECKS_VARS) RESULTS_DIR=$(CHECKS_RESULTS) REPORTS_DIR=$(CHECKS_OUT) \
 	  SDC_FILE=$(CHECKS_ROOT)/constraints/ebp_func.sdc CHECK_ODB=$(UNIT_ODB) CHECK_SPEF=$(UNIT_SPEF) \
 	  UNIT_SPREAD_OUT=$(CHECKS_OUT)/unit_spread_$(basename $(notdir $(UNIT_ODB))).rpt \
-	  $(CHECKS_OPENROAD) flow/checks/unit_spread.tcl
+	  timeout 1800 $(OPENROAD) -exit -no_init -no_splash -threads $(CHECKS_THREADS) flow/checks/unit_spread.tcl
 
 # Tables of the last sign-off run, copied into runs/ for a commit of their own
 records:
