@@ -24,6 +24,8 @@ module ebp_tb;
   localparam int LATENCY_BOUND = 17;
   localparam int REUSE_CYCLES  = 7;
   localparam int GAP_LIMIT     = 64;
+  // A shift outlasts the longest chain of 1,115 flip-flops
+  localparam int SHIFT_CYCLES  = 1200;
 
   localparam logic [63:0] SENTINEL = 64'hFFFF_FFFF_FFFF_FFFF;
 
@@ -486,6 +488,7 @@ module ebp_tb;
   int          late_last_cycles;
   int          reset_count;
   bit          force_present;
+  int          shift_left;
 
   // Shadow descriptors
   logic [39:0] desc_base   [16];
@@ -1284,6 +1287,26 @@ module ebp_tb;
 
   function automatic void tick();
     cycle = cycle + 1;
+
+    // Power-up shift
+    // In the netlist the chains load random data into the flip-flops that
+    // drive the macro enables, and the wrappers must hold those enables low.
+    // rst_n falls with scan_en, so the block leaves shift through a reset.
+    if (shift_left > 0) begin
+      shift_left     = shift_left - 1;
+      scan_in        = 8'(mix64(data_salt ^ 64'(cycle)));
+      rst_history[2] = rst_history[1];
+      rst_history[1] = rst_history[0];
+      rst_history[0] = 1'b1;
+      if (shift_left == 0) begin
+        scan_en          = 1'b0;
+        scan_in          = 8'd0;
+        rst_n            = 1'b0;
+        rst_history[0]   = 1'b0;
+        reset_fall_cycle = cycle;
+      end
+      return;
+    end
 
     // Ready and valid outputs around reset
     // pool_last follows the registered reset, so it is checked from the
@@ -2514,10 +2537,6 @@ module ebp_tb;
     end
     clear_descriptors();
 
-    // Out of reset
-    while (reset_hold > 0 || !rst_n)
-      @(negedge clk);
-
     // Tests joined by '+' run in turn, each from a reset
     from = 0;
     for (int i = 0; i <= test_name.len(); i++) begin
@@ -2526,6 +2545,19 @@ module ebp_tb;
         from = i + 1;
       end
     end
+
+    // The reset run powers up in shift mode, as a tester loads its first pattern
+    shift_left = 0;
+    if (steps[0] == "reset") begin
+      shift_left = SHIFT_CYCLES;
+      rst_n      = 1'b1;
+      scan_en    = 1'b1;
+    end
+
+    // Out of reset
+    while (shift_left > 0 || reset_hold > 0 || !rst_n)
+      @(negedge clk);
+
     foreach (steps[i]) begin
       if (i > 0) begin
         settle_run();
