@@ -5,10 +5,10 @@ Mazaruni-EBP design review
 1. Findings
 ===========
 
-The architecture was reviewed against the requirements before design work, by
-reviewers who had no part in it. They worked concrete cases through it and
-recomputed its budgets, and reported only faults they could show with a
-failing case. Every fault was fixed in the specification. Findings DR-12 to
+The architecture was reviewed against the requirements before design work,
+in a review kept apart from its writing. The review worked concrete cases
+through it and recomputed its budgets, and reported only faults it could show
+with a failing case. Every fault was fixed in the specification. Findings DR-12 to
 DR-14 were found later by reading the architecture after the RTL was written.
 DR-12 was fixed in the RTL, and the documents were brought up to date for all
 three. The later changes to the plan (4 lanes, output credits, two drain
@@ -44,7 +44,8 @@ recorded run yet are marked as planned.
      - ``+test=single`` (multi-row bags on every slot, then single-row bags
        into the reused slots), ``+test=random +seed=1`` and
        ``+test=random +seed=2`` (multi-row bags with nonzero biases),
-       ``+test=vectors``
+       ``+test=vectors``, and the sign-off fault that leaves the final row's
+       own bias out, which ``+test=single+rowswitch`` fails
    * - DR-2
      - Two single-row bags returning together on both ports finish 9 cycles
        apart. One drain capture register is overwritten by the second bag
@@ -56,7 +57,10 @@ recorded run yet are marked as planned.
        its context down the pipeline. Rows pass the arbiter one at a time, so
        at most two final rows are in the drain.
      - ``+test=single`` (pairs of single-row bags started together on both
-       return ports, identifiers and bias checked)
+       return ports, identifiers and bias checked), and the sign-off fault
+       that plants one context. At 4 lanes one context still drains
+       correctly (design specification, section 2.3), so the fault is planted
+       at 8 lanes, where ``+test=single+rowswitch`` fails on it.
    * - DR-3
      - With 16 FIFO entries, any stage added to the reservation loop leaves
        fewer than 8 free entries for the final row two places behind, so
@@ -92,7 +96,9 @@ recorded run yet are marked as planned.
        active.
      - ``+test=reset`` (reset in mid-traffic with every descriptor and slot in
        use, then tables read as unconfigured), four-state simulation (Icarus)
-       after reset, and the gate-level testbench runs of sign-off
+       after reset, the gate-level testbench runs of sign-off, and the
+       sign-off fault that opens no clock gate in reset, which
+       ``+test=reset`` fails
    * - DR-6
      - The tile is reset alone with 64 tags in flight. An old row arrives
        after reset with a tag that has been issued again and is summed into
@@ -126,7 +132,10 @@ recorded run yet are marked as planned.
        while ``rst_n`` is low, also from a random power-up state. Functional
        operation after shift starts with a reset of at least two cycles.
      - Scan shift simulation through every chain with the macro models on
-       the routed database
+       the routed database. ``+test=reset`` starts with 1,200 cycles of shift
+       with random chain data, and sign-off's gate-level run of it fails on a
+       wrapper whose enables are gated by ``rst_n`` alone (a sign-off fault).
+       The RTL run does not show that fault.
    * - DR-9
      - At 0.11 um2 a cell, 50,000 cells give 5,500 um2, but scan flip-flops at
        0.3645 um2 leave less than a NAND2x1 for each other cell. A realistic
@@ -175,7 +184,8 @@ recorded run yet are marked as planned.
        between beats), and the fabric model's check in every run, which
        fails on a request for a tag whose row still owes beats or on more
        than 64 rows in flight. It failed on the RTL before the change
-       (commit b100f29) and passes from commit 2205abb.
+       (commit b100f29) and passes from commit 2205abb. The sign-off fault
+       that releases the tag at the header again fails ``+test=tagreuse``.
    * - DR-13
      - A reset asserted between the beats of a pooled vector cuts the vector.
        An interaction engine that is not reset with the tile and keeps the

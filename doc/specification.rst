@@ -191,8 +191,12 @@ the row's last beat is taken, in cycle 16 at 8 lanes and cycle 24 at 4 lanes,
 so at most two final rows hold a context at once. The next final row that
 uses the same context passes the arbiter at least 18 cycles later (34 at
 4 lanes) and writes it in its own cycle 3, after the first row has finished
-with it. A single capture register would be overwritten while
-the previous final row is still draining.
+with it. At 8 lanes a single capture register would be overwritten while the
+previous final row is still draining, because the next final row writes it in
+the first row's cycle 12, one cycle before the identity copy. At 4 lanes a
+single register would still hold, with no cycle to spare: the next final row
+writes its bias sum in the cycle in which the first row reads its last bias
+operand. The two contexts keep a margin at both lane counts.
 
 The steering issues at most one request every two cycles, in stream order,
 so the tag choice and the slot table both show an issue before the next one
@@ -501,8 +505,12 @@ their scan flip-flops and macros against the core area. The outline is
 derived in section 8.5.
 
 The RTL is frozen at commit 2205abb, and the outline above is frozen with it.
-The floorplan check fails on any other die. After the freeze, an RTL change
-needs a reason from a report, a review or a failing test.
+Since the freeze the flow settings hold the die, the core, the band edges and
+the macro origins as fixed numbers, so that a later synthesis cannot move
+them, and the floorplan stage reports the starting utilization that they give
+on the current netlist (54.0% in run Layout 4). The floorplan check fails on
+any other die, core or macro origin. After the freeze, an RTL change needs a
+reason from a report, a review or a failing test.
 
 The floorplan follows the data flow in three bands across the long axis. Each
 band is sized by its own cell and macro area so that all three start at the
@@ -542,8 +550,8 @@ Both ``fakeregfile`` masters are 8.36 um wide, and they are 33.6 um
 (128 x 64) and 28.0 um (64 x 64) tall. All of their signal pins are on M4
 along the west edge in orientation R0, which is one of the two long sides. A
 macro whose pins face east is therefore placed in MY. The table gives the
-placement of each macro in run Layout 2, with its lower-left corner in die
-coordinates.
+frozen placement of each macro, derived below in run Layout 2, with its
+lower-left corner in die coordinates.
 
 ==============================  =======  =========================  ================  ===========  ====
 Macro of wrapper                Band     Position                   Origin (um)       Orientation  Pins
@@ -574,7 +582,8 @@ read them, and their write registers sit on that side too. They stand 17.5 um
 from the core's west edge, which leaves a channel for the port registers whose
 rows stay long enough to take taps. Each macro has a 2.16 um keep-out, clipped
 to the core, that the floorplan script sets. Macro origins lie on a 0.432 um
-grid in x and a 2.16 um grid in y.
+grid in x and a 2.16 um grid in y, and are fixed numbers in the flow settings
+since the freeze.
 
 7.3 Pin plan
 ------------
@@ -650,13 +659,14 @@ rather than by threshold voltage. After placement the closest port path runs
 from ``req0_ready`` into the tag tracker's in-flight map with 16.2 ps of slack
 (run record Placement 1).
 
-Every input that meets logic has a buffer at its pin, so that its load does
-not depend on the logic behind it. Data inputs reach a hold buffer first. The
-six handshake inputs (``idx_valid``, ``pool_ready``, ``req0_ready``,
-``req1_ready``, ``ret0_valid`` and ``ret1_valid``) and ``scan_en`` get a
-``BUFx2`` in the ECO stage of the flow. In run Layout 3 the signed-off setup
-slack of +9.6 ps at SS is on one of these port paths, from ``req0_ready``
-into the request port's output address register.
+Every input but the clock and every output has a buffer at its pin, so that
+the block's input capacitance and output drive do not depend on the logic
+behind them. The placement stage inserts them (``BUFx2`` in LVT, and a
+``BUFx4`` on ``scan_en``) before its repair, so that repair and the clock tree
+see them, and setup repair runs without buffer removal from then on so that
+they stay. Run Layout 4 placed 476 port buffers. In run Layout 3 the buffers
+of the six handshake inputs were added by an ECO on the routed database, and
+cost 22 ps on placement estimates there.
 
 8.2 Output FIFO depth
 ---------------------
@@ -744,8 +754,14 @@ area over that height, to the nearest whole site (3,548 sites of 0.054 um,
 and the die of 193.75 um x 88.29 um in section 7.1. The rounding leaves the
 die ratio at 2.19. The content does not include the tap, hold, clock-tree and
 repair cells that the flow adds after synthesis, so utilization rises through
-the flow (54.8% after placement and 57.8% after the clock tree in run
-Layout 2).
+the flow (54.6% after placement and 57.2% after the clock tree in run
+Layout 4).
+
+This derivation was made once, at the freeze. The flow settings now hold the
+die (193.75 um x 88.29 um), the core (1.08 um to 192.672 um by 1.08 um to
+87.21 um) and the band edges as fixed numbers, and the sign-off limits hold
+the die area between 17,000 and 17,110 um2 and the ratio between 2.15 and
+2.25.
 
 8.6 Band sizing
 ---------------
@@ -768,8 +784,10 @@ Middle   four accumulate lanes, pooling       4,027 um2    86.57 um    54.0%    
 East     drain                                2,861 um2    61.51 um    54.0%       54.9%
 =======  ===================================  ===========  ==========  ==========  ==========
 
-The floorplan script sizes the bands from the synthesized netlist on every
-run. Equal thirds of the same core would start the middle band near 73% and
+The band edges were sized so from the netlist of run Layout 2 and are fixed
+numbers in the flow settings since the freeze, and the floorplan stage reports
+the utilization at which each band starts on the current netlist (54.0% for
+every band in run Layout 4). Equal thirds of the same core would start the middle band near 73% and
 the west band near 37%, and the growth from scan, clock tree and repair
 buffers would then fall mostly on the middle band.
 
@@ -870,9 +888,11 @@ measure. The table lists them.
 ===============================  ===========================================================
 Check                            Pass condition
 ===============================  ===========================================================
-Scan shift simulation            a pattern shifts through every chain of the stitched
-                                 netlist with the macro models, with the inversion of
-                                 section 6 and no macro error
+Scan shift simulation            the chain order traced in the netlist from each
+                                 ``scan_in`` to its ``scan_out`` equals the chain list,
+                                 and a pattern shifts through every chain of the
+                                 stitched netlist with the macro models, with the
+                                 inversion of section 6 and no macro error
 Four-state simulation (Icarus)   no control output is unknown after reset
 SLVT share                       SLVT cells are at most 32% of the cells
 Floorplan and scan targets       the placed design keeps the outline ratio, the starting
@@ -883,8 +903,12 @@ Clock insertion delay and skew   reported for each corner, and the register-leve
                                  effect is judged by the setup and hold checks
 Setup margin per stage           the setup WNS lost from each stage to the next, up to the
                                  sign-off run, stays within the margin of section 8.8
-Layer RC correlation             with the fitted layer RC, estimated and extracted delays of
-                                 the worst 500 setup paths agree within 10% for at least 90%
+Layer RC correlation             with the committed layer RC fit that the flow reads,
+                                 estimated and extracted delays of the worst 500 setup
+                                 paths agree within 10% for at least 90%
+Hand-off views                   the abstract's size, pin sides and layers follow the
+                                 floorplan, and the timing models and stand-alone mode
+                                 SDCs agree with the sign-off run
 ===============================  ===========================================================
 
 Until the block signs off, each miss stands in ``signoff/pending`` with its
