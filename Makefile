@@ -50,7 +50,7 @@ signoff: layout
 	@status=0; \
 	for step in views layout-picture signoff-run view-check checks check-floorplan \
 	    "check-floorplan FLOORPLAN_ODB=$(EBP_FINAL)/ebp_final.odb" \
-	    "clock-report CHECK_ODB=$(EBP_FINAL)/ebp_final.odb" stage-table unit-spread \
+	    "clock-report CHECK_ODB=$(EBP_FINAL)/ebp_final.odb CHECK_SPEF=$(EBP_RESULTS)/6_final.spef" stage-table unit-spread \
 	    "unit-spread UNIT_ODB=$(EBP_RESULTS)/6_final.odb UNIT_SPEF=$(EBP_RESULTS)/6_final.spef"; do \
 	  echo "==== signoff: $$step"; \
 	  $(MAKE) --no-print-directory -k $$step || { status=1; echo "==== signoff: $$step FAILED"; }; \

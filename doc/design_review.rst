@@ -18,7 +18,7 @@ beat) were reviewed in the same way, against the requirements and the plan
 alone, and the review found the four faults DR-15 to DR-18. Each was then
 checked against the RTL, the macro LEF and the flow. In every case only the
 documents were wrong, and they were corrected to state what the design does.
-DR-17 stays open. The table lists each finding with its failing case,
+DR-17 was closed by the measurements of run Layout 4. The table lists each finding with its failing case,
 severity, fix and the test or run that covers it. Bench runs are named by
 their plusargs, and runs of the flow by their run record. Checks without a
 recorded run yet are marked as planned.
@@ -263,19 +263,17 @@ recorded run yet are marked as planned.
        strips about 66 um apart, and the bag tracker (1,078 um2) fits only by
        filling both or by overfilling the channel.
      - low
-     - Open. Nothing constrains the bag tracker's placement. In Placement 1
-       (commit 1a3ab41) 111 um2 of it lay in the west band, and none of its
-       paths is among the three closest path groups, so their slack is at
-       least +20.3 ps (Placement 1, section 4). In run Layout 2, 114 um2 lay
-       in the west band, and the 20 closest setup endpoints after placement
-       all lie in accumulate lane 3, so paths into the bag tracker have at
-       least +14.3 ps. A placement region on a
-       21.2 um strip on the west side of the middle band was not adopted,
-       because placement met timing. The design specification
-       (section 7.1) now says what is done and measured.
-     - Placement 1 and run Layout 2 (band report, closest paths). The slack
-       of the bag tracker's cycle-3 path is not reported on its own in either
-       run.
+     - Closed without a placement guide. The design specification
+       (section 7.1) says what is done and measured. In run Layout 4 the
+       bag tracker's 7,055 cells spread from x = 29.2 um to 134.6 um (mean
+       83.7 um, standard deviation 26.4 um), across the middle band and into
+       the west band. Its paths kept far more slack than the block's closest
+       paths: +95.9 ps into and out of its flip-flops after placement against
+       a block WNS of +20.7 ps, and +35.8 ps on the extracted routed database
+       against +3.6 ps, both with the flow's timer. A region would only
+       constrain the placer.
+     - ``make unit-spread`` on the placed and final databases of run Layout 4
+       (record Layout 4, section 5)
    * - DR-18
      - The specification put the signal pins of a ``fakeregfile`` macro on a
        short side. The LEF places every signal pin on M4 at the west edge

@@ -536,12 +536,12 @@ pooling buffer and on to the drain. Its placement is not constrained. The lane
 channel of section 7.2 is sized without it, so the free area of the middle
 band outside the channel lies mostly in two strips about 65 um apart, west of
 the west macro column and east of the east column, and neither holds the bag
-tracker's 1,075 um2 alone. Placement spreads it freely. In run Layout 2,
-114 um2 of it lay in the west band and 31 um2 in the east band after
-placement. The 20 closest setup endpoints of that run after placement all lie
-in accumulate lane 3, between +6.8 ps and +14.3 ps, so every path into the bag
-tracker, including the slot update and final test of cycle 3, has at least
-+14.3 ps. No placement region is set for it while placement meets timing.
+tracker's 1,075 um2 alone. Placement spreads it freely. In run Layout 4
+its cells lay from x = 29.2 um to 134.6 um, with a standard deviation of
+26.4 um about x = 83.7 um, and its paths kept +95.9 ps after placement and
++35.8 ps on the routed database with the flow's timer, against block WNS of
++20.7 ps and +3.6 ps. No placement region is set for it, because none of its
+paths comes near the closest ones.
 
 7.2 Macro placement
 -------------------
@@ -845,30 +845,34 @@ size.
 Each stage of the flow may lose some setup WNS at SS in mode ``func`` to the
 next, and the flow is planned so that the losses of all stages fit in the
 slack that synthesis leaves. The margins are derived from what changes
-between the stages, and the table gives them with the losses of run Layout 3.
+between the stages, and the table gives them with the losses of run Layout 4.
 
 ================  ===========  ==========================================================  ================
-Stage             Margin       What the next stage adds                                    Layout 3 loss
+Stage             Margin       What the next stage adds                                    Layout 4 loss
 ================  ===========  ==========================================================  ================
 Synthesis         25 ps        ``SDFH`` scan flip-flops in place of the mapped flip-flops  11.9 ps
                                (about 18 ps of clock-to-output and setup on one path)
-Floorplan         30 ps        wire load of the placed netlist, partly recovered by        8.5 ps
+Floorplan         30 ps        wire load of the placed netlist, partly recovered by        none
                                repair (3% of the period)
-Placement         20 ps        propagated clocks with about 60 ps of skew at SS, against   1.7 ps
+Placement         20 ps        propagated clocks with about 60 ps of skew at SS, against   6.4 ps
                                the ideal clock with its 28 ps uncertainty
-Clock tree        15 ps        global-route parasitics in place of placement estimates     none
-Global route      15 ps        extracted parasitics of the routed wires                    2.8 ps
-Detailed route    10 ps        port buffers and Vt swaps of the ECO on the routed          none
-                               database
+Clock tree        15 ps        global-route parasitics in place of placement estimates     0.1 ps
+Global route      15 ps        extracted parasitics of the routed wires                    10.6 ps
+Detailed route    10 ps        the ECO's repair of what the extraction of the routed       none
+                               database still shows, if anything
 ECO               10 ps        the sign-off timer on the same extraction, one corner at    (sign-off)
                                a time
 ================  ===========  ==========================================================  ================
 
 The margins add up to 125 ps, 13% of the 943 ps period. The losses of run
-Layout 3 up to sign-off are in the record Setup WNS per stage. Synthesis gives +27.2
-ps at SS with ideal clocks and no wires (run Layout 3), so the plan relies on
-repair at placement, after the tree and at global route to win back most of
-each loss. The check ``make stage-margins`` reads every stage's summary and
+Layout 4 up to sign-off are in the record Setup WNS per stage. Synthesis gives
++27.2 ps at SS with ideal clocks and no wires, so the plan relies on repair to
+win back most of each loss. Repair at placement, after the tree and at global
+route keeps the margin of its own stage as setup margin (20, 15 and 15 ps),
+so that the loss to the next stage is absorbed before it happens. In run
+Layout 4 that repair reached +20.7, +14.3 and +14.2 ps, detailed route ended
+at +3.6 ps, the ECO stages found nothing to repair, and sign-off measured
++8.7 ps. The check ``make stage-margins`` reads every stage's summary and
 the sign-off report and fails when a loss exceeds its margin (section 9).
 
 9. Sign-off

@@ -96,7 +96,7 @@ CHECK_ODB ?= $(EBP_RESULTS)/4_cts.odb
 clock-report:
 	cd $(EBP_ROOT) && FLOW_VARS=$(EBP_OBJECTS)/flow_vars.tcl \
 	  RESULTS_DIR=$(EBP_RESULTS) REPORTS_DIR=$(EBP_REPORTS) SDC_FILE=$(EBP_SDC) \
-	  CHECK_ODB=$(CHECK_ODB) \
+	  CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) $(EBP_FLOW_DIR)/checks/clock_report.tcl
 
 backend-report:

@@ -25,6 +25,7 @@ GRT 2                4        global route      +4.3 ps      0            +15.0 
 DRT 1                4        detailed route    +20.2 ps     0            +4.9 ps     --          0         --           57,348       9b334f1
 Layout 2             4        global route      +5.4 ps      0            +15.0 ps    0           --        7,903.1      56,107       5d791db
 Layout 3             4        sign-off          +9.6 ps      0            +9.0 ps     0           0         7,817.0      53,138       b54b660
+Layout 4             4        sign-off          +8.7 ps      0            +9.9 ps     0           0         7,718.5      52,660       7506ae2
 ===================  =======  ================  ===========  ===========  ==========  ==========  ========  ===========  ===========  =========
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
@@ -33,8 +34,9 @@ runs of LANES = 8 were trials that decided the lane count and the macro clock
 connection. They were made from working files before those files were first
 committed, so they name no commit, and their databases were not kept.
 Layout 2 was stopped in detailed routing when the grid was changed (run record
-Grid 1). The Layout 3 row gives the sign-off run after the ECO stages, with
-placed cells counted as sign-off counts them (no taps, end caps or fill).
+Grid 1). The Layout 3 and Layout 4 rows give the sign-off run after the ECO
+stages, with placed cells counted as sign-off counts them (no taps, end caps
+or fill). Layout 4 is the layout of release 1.0.
 
 2. Records
 ==========
@@ -56,7 +58,9 @@ Record                                  Subject
 ``grid_ir.rst``                         static drop of the first grid on Layout 2, and the denser grid of Layout 3
 ``own_checks.rst``                      the project's own checks on good and bad inputs
 ``layout_third.rst``                    the frozen RTL to GDS, the ECO stages and the sign-off run
+``layout_fourth.rst``                   port buffers at placement, repair margins, the clean-clone sign-off
 ``stage_margins.rst``                   setup WNS of every stage against its margin (generated)
 ``signoff.csv``                         the sign-off run's main figures (written by ``signoff run --record``)
-``route.png``                           the routed layout, streamed from the final GDS
+``route.png``                           the routed layout of Layout 4, streamed from the final GDS
+``place.png``                           the placed design of Layout 4
 ======================================  ==================================================================

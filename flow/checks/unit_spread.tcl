@@ -28,7 +28,11 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![llength [$inst getITerms]]} continue
+  # Clock-tree and port buffers carry a unit's name without belonging to it
   set unit [unit_of [$inst getName]]
+  if {[band_of $unit] eq ""} {
+    set unit top
+  }
   lassign [$inst getLocation] x y
   lappend xs($unit) [microns $x]
   lappend ys($unit) [microns $y]

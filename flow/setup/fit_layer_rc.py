@@ -305,7 +305,10 @@ def table(args):
         *paragraph(f"Resistance and capacitance per unit length were fitted by least squares of the "
                    f"relative error over {summary['nets']} signal nets of {summary['min_length_um']:g} um "
                    f"and longer, from each net's routed length per layer and via count and its extracted "
-                   f"total resistance and capacitance. The table gives the platform's values and the fit."),
+                   f"total resistance and capacitance. The table gives the platform's values and the fit."
+                   + ("" if os.path.basename(args.used) == "layer_rc_fit.tcl" and shown(args.used).startswith("build")
+                      else f" This fit of the database is shown for comparison only. The estimates of "
+                           f"section 2 used ``{shown(args.used)}``, which the flow read.")),
         "",
     ]
     header = ("Layer", "Routed", "R platform", "R fitted", "C platform", "C fitted")
@@ -366,6 +369,8 @@ def table(args):
 
 
 def shown(path):
+    if not os.path.isabs(path) and not os.path.exists(path):
+        return path
     root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     path = os.path.abspath(path)
     return os.path.relpath(path, root) if path.startswith(root + os.sep) else path
