@@ -107,7 +107,7 @@ recorded run yet are marked as planned.
      - high
      - ``rst_n`` also resets the fabric channels of the tile and the
        sequencer's side of the index stream. The interface specification
-       (section 11.6) and the integration notes (section 3) state the rule,
+       (section 11.6) and the integration notes (section 5.4) state the rule,
        and ``err_tag`` is not relied on to catch late rows.
      - ``+test=reset`` with the fabric and sequencer models reset with the
        block
@@ -195,7 +195,7 @@ recorded run yet are marked as planned.
      - The interface specification (section 10) and the design specification
        (section 5.2) state that the tile stops sending the vector, holds
        ``pool_valid`` low in reset and starts the next vector at beat 0. The
-       integration notes (section 3) require the receiver to be reset with
+       integration notes (section 5.4) require the receiver to be reset with
        the tile or to drop a vector without ``pool_last``.
      - ``+test=poolreset`` (five cuts between and at pooled beats, with a
        receiver model that follows the rule and is not reset with the tile),
@@ -210,7 +210,7 @@ recorded run yet are marked as planned.
      - Once a header has transferred, the fabric delivers the rest of that row
        independently of the other return port, even while that port is
        stalled indefinitely (interface specification, section 5, and
-       integration notes, section 4). The deadlock argument of the design
+       integration notes, section 5.2). The deadlock argument of the design
        specification (section 2.4) includes the dependency between the
        return ports.
      - ``+test=portstall`` (one return port stalled for over 200 cycles

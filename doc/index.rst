@@ -14,8 +14,8 @@ Mazaruni-EBP design specification     design, row pipeline, memories, arithmetic
                                       sign-off
 Mazaruni-EBP interface specification  ports, record and beat formats, register-visible
                                       behaviour, reset at the ports, ordering and collisions
-Mazaruni-EBP integration notes        system reset rule, fabric and sequencer obligations,
-                                      physical integration
+Mazaruni-EBP integration notes        hand-off views, pin map, power, clock and port
+                                      budgets, reset and handshake rules, scan, routing
 Mazaruni-EBP design review            findings of the architecture review, their fixes and
                                       coverage
 ====================================  =========================================================

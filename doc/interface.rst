@@ -279,11 +279,11 @@ of the ready and valid outputs (``idx_ready``, ``req0_valid``, ``req1_valid``,
    and ``ret1_ready`` are high, and a transfer can take place.
 4. ``rst_n`` low for one cycle is a full reset in functional operation. After
    power-up and after scan shift it must be low for at least two cycles with
-   ``scan_en`` low (integration notes, section 3).
+   ``scan_en`` low (integration notes, section 5.4).
 
 A request or pooled beat that transfers in cycle t has been seen by its
 receiver, but the block keeps no record of it. The integration notes give the
-system rule that makes this safe in section 3.
+system rule that makes this safe in section 5.4.
 
 If ``rst_n`` is low in cycle t while a pooled vector is leaving, the block
 stops sending that vector and does not complete it. ``pool_valid`` is low from
@@ -293,7 +293,7 @@ loaded in cycle t, with ``pool_valid`` low. The beats that transferred up to cyc
 and the rest are discarded. The first vector after reset starts at beat 0. A
 receiver that is not reset with the block must therefore drop a vector whose
 beat with ``pool_last`` it has not received when reset is asserted
-(integration notes, section 3).
+(integration notes, section 5.4).
 
 11. Ordering and collisions
 ===========================

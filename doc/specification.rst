@@ -21,7 +21,7 @@ of a bag are summed in FP32, the bag's bias sum is added, and the pooled
 64-element vector leaves the east edge in BF16 towards the interaction engine.
 The ports, record formats and ordering rules are given in the interface
 specification, sections 1 to 11. System rules for the fabric, the sequencer
-and reset are given in the integration notes, sections 3 to 6.
+and reset are given in the integration notes, section 5.
 
 The block is one level, hardened flat on ASAP7 with one clock of 943 ps
 (1.06 GHz). Its first placement holds 53,488 instances and six SRAM macros in
@@ -247,7 +247,7 @@ nothing in the block, so a granted row always ends once its beats arrive.
 The block cannot deadlock while the fabric returns every row, delivers the
 rest of each row independently of the other return port once its header has
 transferred, and ``pool_ready`` is eventually high (integration notes,
-sections 4 and 6). The argument covers the dependencies below.
+sections 5.2 and 5.3). The argument covers the dependencies below.
 
 1. A return never waits for a request. The return ports' ready depends only
    on the skid buffers and the arbiter.
@@ -436,13 +436,13 @@ reset, ``pool_last`` is 0 from the second cycle of reset, and the output FIFO an
 cleared, so the first vector after reset starts at beat 0. The beats already
 transferred are not recalled. The interaction engine must therefore either be
 reset with the tile or drop a vector whose ``pool_last`` it has not received
-when reset is asserted (integration notes, section 3).
+when reset is asserted (integration notes, section 5.4).
 
 A reset of the block alone with rows in flight would let stale rows reach
 reused tags and would break the framing of a row cut by the reset. ``rst_n``
 therefore also resets the fabric's request and return channels of this tile
 and the sequencer's side of the index stream. The integration notes state this
-as a system rule in section 3.
+as a system rule in section 5.4.
 
 6. Test
 =======

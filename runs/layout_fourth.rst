@@ -1,6 +1,6 @@
-==================================================================
+===================================================================
 Layout 4: port buffers at placement, repair margins, clean sign-off
-==================================================================
+===================================================================
 
 1. Run
 ======
@@ -238,7 +238,11 @@ passed:
 - the stage margins, every loss inside its margin (record Setup WNS per
   stage);
 - the floorplan check on the placed and on the final database;
-- the clock report, CLOCK_REPORT.
+- the clock report, rerun with the final SPEF (section 7): 374.9 ps of
+  insertion and 63.2 ps of skew at SS, 212.3 ps and 52.5 ps at FF, and the
+  register files 8.1 ps and 7.3 ps ahead of the registers, against the
+  limits of 450 ps, 80 ps, 60 ps and 20 ps (design specification,
+  section 5.1).
 
 The unit spread (``make unit-spread``) placed the bag tracker for design
 review finding DR-17. The table gives the placement of each unit's cells and
