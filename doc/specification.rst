@@ -400,6 +400,10 @@ Skew                   80 ps       60 ps
 Macro offset           20 ps       20 ps
 =====================  ==========  ==========
 
+On the final database of run Layout 4, with its extraction, the clock report
+measured 374.9 ps of insertion, 63.2 ps of skew and a macro offset of
+-8.1 ps at SS, and 212.3 ps, 52.5 ps and -7.3 ps at FF.
+
 5.2 Reset
 ---------
 

@@ -221,6 +221,40 @@ The closest hold path at FF runs inside the address pipeline:
 The routed picture (``runs/route.png``, metals M1 to M9 from the final GDS)
 shows the same floorplan as Layout 3.
 
+``make release`` then ran ``signoff run signoff/ebp.toml --release`` on the
+same database, with the renewed ``runs/signoff.csv`` and a reference copy of
+the limits beside the clone. It ended SIGNOFF PASS with 30 checks passed and
+four not applicable (the frozen table, the antenna rules, the rebuilt views
+and the hardened levels), nothing open. The lock passed, the record check
+found all 20 figures within their tolerance of ``runs/signoff.csv``, and all
+11 faults, including the two kept for a release, failed their checks
+(805 s). This is the sign-off of release 1.0. The table gives each fault
+with what caught it in that run.
+
+=================================  ==========================================================
+Fault (planted in a copy)          Caught by
+=================================  ==========================================================
+Tag released at the header         ``+test=tagreuse``: a request reuses tag 3 while its row
+(DR-12)                            still owes 3 of 9 beats
+One drain context, at 8 lanes      ``+test=single+rowswitch``: a vector leaves ahead of one
+(DR-2)                             that completed first
+Final row's own bias left out      ``+test=single+rowswitch``: element 9 expected 458a, got
+(DR-1)                             4589
+No clock gate opened in reset      ``+test=reset``: wrong request address after reset
+(DR-5)
+Macro enable not gated in shift    gate-level ``+test=reset`` from all ones: read and write
+(DR-8)                             of one address in one cycle
+Two flops of a chain swapped in    scan shift check: chain 2 position 17
+the chain list
+``pool_last`` left unreset         four-state simulation: ``pool_last`` unknown
+Pooling macro moved by 5 um        floorplan check: macro origin
+``idx_valid`` on the north edge    floorplan check: pins on the west edge
+Clock-tree WNS 40 ps lower         stage margins: placement lost more than its margin
+(release only)
+M3 capacitance three times         layer RC correlation fails its 90%
+(release only)
+=================================  ==========================================================
+
 5. Own checks
 =============
 
@@ -266,9 +300,11 @@ Tag tracker                      1,037   9 to 56      26, 11       +20.7 ps     
 ===============================  ======  ===========  ===========  ============  ============
 
 Cells and ranges are from the placed database, in um. The slack columns give
-the lower of the slacks into and out of the unit's flip-flops. The report of
-the final database also listed the clock-tree buffers that carry a unit's
-name as units of their own, and the script now counts them at the top level.
+the lower of the slacks into and out of the unit's flip-flops. The first
+report of the final database also listed the clock-tree buffers that carry a
+unit's name as units of their own. The script now counts them at the top
+level, and its rerun on the same database (commit ac6de20) gave the same
+figures for every unit.
 
 6. Findings from Layout 3
 =========================
