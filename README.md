@@ -10,66 +10,112 @@ cells and six register-file macros.
 
 ![Routed layout, 193.75 um x 88.29 um](runs/route.png)
 
-The picture shows the routed block (run record Layout 3, metals M1 to M9 from
-the final GDS): the index queue and the tag table on the west side, the four
-pooling macros in two columns facing the lane channel in the middle, the
-drain in the east band, and the M7 to M9 power mesh over the whole core.
+The picture shows the routed block of release 1.0 (run record Layout 4,
+metals M1 to M9 from the final GDS): the index queue and the tag table on the
+west side, the four pooling macros in two columns facing the lane channel in
+the middle, the drain in the east band, and the M7 to M9 power mesh over the
+whole core.
 
-## Status
+## Release 1.0
 
-The block is **signed off**: `signoff run signoff/ebp.toml` on the final
-database and GDS of run Layout 3 (commit b54b660) ended `SIGNOFF PASS`, with
-28 checks passed and six not applicable (no frozen table, no antenna rules in
-the kit, no rebuilt views, no hardened sub-blocks, no listed faults, and the
-record check, which that run wrote). `signoff/pending` is empty. The table
-gives each target against the measured result. Sign-off figures are from that
-run, and stage figures from the flow's own timer in the same run.
+Release 1.0 is tag `v1.0`. Its layout is run Layout 4, made
+from a fresh clone with an empty build folder by `make layout` and then
+`make signoff RECORD=1`, with `THREADS=8`, from the flow of commit 7506ae2 and
+the checks of commit ab24cb5. Later commits change documents, run records
+and three report scripts (the clock report now reads the final SPEF, the
+unit spread groups clock buffers at the top level, and two generated records
+are worded better), and those reports were run again on the same database.
+`signoff run signoff/ebp.toml` on the final database and GDS ended
+`SIGNOFF PASS`, and `signoff run signoff/ebp.toml --release` (`make
+release`) on the same database ended `SIGNOFF PASS` with nothing open.
+`signoff/pending` is empty. The table gives each target against the result
+of run Layout 4.
 
-| Target | Specification | Measured | Source | Commit |
-|---|---|---|---|---|
-| Setup at SS, func, 943 ps | slack >= 0 with 5% OCV and 28 ps uncertainty | +9.6 ps (FF +199.4 ps) | sign-off, Layout 3 | b54b660 |
-| Hold at FF, func | slack >= 0 with 8 ps uncertainty | +9.0 ps (SS +34.4 ps) | sign-off, Layout 3 | b54b660 |
-| Shift mode, 10 ns | slack >= 0 | setup +4,501 ps, hold +9.0 ps | sign-off, Layout 3 | b54b660 |
-| Setup margin per stage | each stage's loss within its margin | every stage within, synthesis +27.2 ps to sign-off +9.6 ps | `runs/stage_margins.rst` | b54b660 |
-| Estimated against extracted delay | within 10% for 90% of the worst 500 paths | 500 of 500 with the flow's fitted layer RC on Layout 3 (first fit: 500 of 500 on DRT 1) | `make rc-fit` steps, Layout 3; `runs/rc_fit.rst` | b54b660, 398d769 |
-| Static IR drop | at most 3% per rail | 1.16% (8.1 mV) at 69.5 mW of workload power | sign-off, Layout 3 | b54b660 |
-| Routing | M2 to M7 for signals, no violation | 266 mm of wire, 175 um on M7, none above; 0 router and 0 DRC violations; LVS pass | sign-off, Layout 3 | b54b660 |
-| Throughput | 64/LANES + 1 cycles a row | 17 cycles at LANES = 4 (goal `row_cycles_over_plan` = 0) | sign-off bench | b54b660 |
-| Latency, last row beat in to first pooled beat out | at most 17 cycles | 4 cycles | sign-off bench | b54b660 |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | 12 of 12 runs, also on both netlists; 99.66% and 99.14%; 90% and 95% | sign-off, Layout 3 | b54b660 |
-| Placed cells | about 50,000 | 53,138 (without taps, end caps and fill); 50,250 synthesized | sign-off, Layout 3 | b54b660 |
-| Starting utilization, outline | 54%, about 2.2:1 west to east | 54.0%, die 193.75 um x 88.29 um (2.19), frozen | floorplan check, Layout 3 | b54b660 |
-| SLVT share | at most 32% of cells | 0% (the Vt list is LVT and RVT) | own check, Layout 3 | b54b660 |
-| Clock tree | design targets of the specification, section 5.1 | 372 ps insertion, 65 ps skew at SS; 210 ps, 50 ps at FF | own clock report, Layout 3 | b54b660 |
-| Scan | eight chains, shift through every chain | 8 chains of 1,115 and 1,116 flops, shift simulation passes | own check, Layout 3 | b54b660 |
-| Four-state simulation | no control output unknown after reset | passes | own check | b54b660 |
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Setup at SS, func, 943 ps | slack >= 0 with 5% OCV and 28 ps uncertainty | +8.7 ps (FF +199.5 ps) | sign-off |
+| Hold at FF, func | slack >= 0 with 8 ps uncertainty | +9.9 ps (SS +34.0 ps) | sign-off |
+| Shift mode, 10 ns | slack >= 0 | setup +4,491 ps, hold +9.9 ps | sign-off |
+| Setup margin per stage | each stage's loss within its margin | every stage within; placement +20.7 ps, global route +14.2 ps, detailed route +3.6 ps (flow timer), sign-off +8.7 ps | `runs/stage_margins.rst` |
+| Estimated against extracted delay | within 10% for 90% of the worst 500 paths | 500 of 500 with the committed layer RC fit, largest +6.7% | `make rc-fit`; `runs/rc_fit.rst` |
+| Static IR drop | at most 3% per rail | 1.16% (8.1 mV) at 69.4 mW of workload power | sign-off |
+| Routing | M2 to M7 for signals, no violation | 265 mm of wire, 142 um on M7, none above; 0 router and 0 DRC violations; LVS pass | sign-off |
+| Throughput | 64/LANES + 1 cycles a row | 17 cycles at LANES = 4 (goal `row_cycles_over_plan` = 0) | sign-off bench |
+| Latency, last row beat in to first pooled beat out | at most 17 cycles | 4 cycles | sign-off bench |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | 12 runs, also on both netlists; 99.66% and 99.14%; 90% and 95% | sign-off |
+| Project faults | each fails its check | 11 of 11 (9 in every run, 2 at a release) | sign-off, `--release` |
+| Placed cells | about 50,000 | 52,660 (without taps, end caps and fill); 50,250 synthesized | sign-off |
+| Outline | die 17,000 to 17,110 um2, ratio 2.15 to 2.25; 54% starting utilization | 193.75 um x 88.29 um (17,106 um2, 2.19), 54.0% | sign-off goals, floorplan check |
+| SLVT share | at most 32% of cells | 0% (the Vt list is LVT and RVT) | own check |
+| Clock tree | design targets of the specification, section 5.1 | 375 ps insertion, 63 ps skew at SS; 212 ps, 53 ps at FF | own clock report |
+| Scan | eight chains, order as listed, shift through every chain | 8 chains of 1,115 and 1,116 flops, traced and shifted | own check |
+| Four-state simulation | no control output unknown after reset | passes | own check |
+| Hand-off views | abstract, models and mode SDCs agree with the floorplan and sign-off | pass; SDCs alone give sign-off's WNS to 0.001 ps | `make view-check` |
 
-The ECO stages on the routed database buffer the six handshake inputs that
-sign-off found meeting logic with no buffer, and swap 15 cells from RVT to
-LVT to win back the setup that the buffers cost (run record Layout 3,
-section 4). Port buffering belongs in placement and should move there at the
-next layout run.
+## Closed and open
 
-## RTL freeze
+Closed in this release (run record Layout 4 gives the details):
 
-The RTL is frozen at commit 2205abb, with the outline that 54% starting
-utilization gives at that RTL: die 193.75 um x 88.29 um (17,106 um2), core
-191.59 um x 86.13 um (16,502 um2), ratio 2.19 (runs Layout 2 and 3). The floorplan
-check fails on any other die. An RTL change after the freeze needs a reason
-from a report, a review or a failing test. Coverage runs in CI from the
-freeze on.
+- Port buffers are inserted at placement, before repair, and the ECO stages
+  on the routed database found nothing to repair.
+- Repair at placement, after the tree and at global route keeps the setup
+  margin of its stage.
+- The die, core, band edges and macro origins are fixed numbers in the flow
+  settings.
+- `make signoff` writes only under `build/`.
+- The scan check traces the chain order in the netlist.
+- Design review finding DR-17 (bag tracker placement) is closed by
+  measurement.
+- The hand-off views include stand-alone mode SDCs and are checked against
+  the sign-off run.
+- The project's own faults are planted by sign-off.
+
+Open, and written down in run record Layout 4 (section 7) and the
+integration notes:
+
+- The Liberty views are up to 30 ps optimistic at the ports against
+  sign-off, because the model writer leaves out the OCV derates. A parent
+  should keep that margin or time flat with the netlist and the SPEF.
+- Neither mode times a change of `scan_en`. Timed on its own, it needs 2.9 ns
+  before a clock edge at SS.
+- The layer RC correlation judges data arrival with the launch clock, which
+  hides a wrong wire resistance. The committed fit is from an earlier routed
+  database (DRT 1).
+- Make decides by dates, so only a clean checkout is sure to rebuild
+  everything.
+- Figures that rest on the register files' typical-only view (their timing,
+  power and the IR drop around them) are estimates.
+
+## Hand-off views
+
+`make views` writes the views from the final routed database into
+`build/ebp/final/views`, each timing view in an OpenROAD session of its own,
+and `make view-check` loads them as the parent would and compares them with
+the sign-off run. The integration notes describe them for the parent's
+designers.
+
+| File | Content |
+|---|---|
+| `ebp.gds` | final layout, metals M1 to M9, register files as empty cells |
+| `ebp.lef` | abstract: outline, signal pins on M4 and M6, supply pins on M9 |
+| `ebp.v` | flat gate-level netlist with the scan chains |
+| `ebp.spef` | parasitics extracted as sign-off extracts them, one set for every corner |
+| `ebp_slow.lib`, `ebp_fast.lib` | timing models at SS and FF from the routed database with its parasitics and the `func` constraints |
+| `ebp_func.sdc`, `ebp_shift.sdc` | stand-alone constraints of each mode at SS, port budgets as numbers |
+| `ebp_func_fast.sdc`, `ebp_shift_fast.sdc` | the same at FF |
 
 ## Tools
 
 The project needs the machine's EDA installation: Yosys with `read_slang`,
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform,
-Verilator, Icarus Verilog, KLayout and the installed `signoff` command, which
-is the project's sign-off. Only `SIGNOFF PASS` from `signoff run
-signoff/ebp.toml` signs the block off. The project's own scripts cover only
-what that command does not measure: the scan shift simulation through every
-chain, a four-state simulation after reset, the SLVT share, the core
-utilization and floorplan rules, clock insertion delay and skew, and the layer
-RC fit with its path correlation, and the setup WNS of every stage against its margin.
+OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout and the installed
+`signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from
+`signoff run signoff/ebp.toml` signs the block off. The project's own scripts
+cover only what that command does not measure: the scan chain order and shift
+through every chain, a four-state simulation after reset, the SLVT share, the
+floorplan and scan targets, clock insertion delay and skew, the setup WNS of
+every stage against its margin, the layer RC correlation and the hand-off
+views.
 
 ## Test command
 
@@ -78,12 +124,12 @@ make ci
 ```
 
 It runs the reference model's self-test, the arithmetic unit tests, the
-testbench with coverage of mutants (`signoff run --only lock,design,bench,mutants`),
-the flow through placement (every stage fails on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply),
-the floorplan and scan check on the placed database, and `signoff run --early`
-on it. It ends with a line `ci: N passed, N failed`. `.ci/run` installs what
-it needs and calls it.
+testbench with coverage and mutants (`signoff run --only
+lock,design,bench,coverage,mutants`), the flow through placement (every stage
+fails on an unconstrained endpoint, a constraint that matches nothing, an
+illegal macro or an unconnected supply), the floorplan and scan check on the
+placed database, and `signoff run --early` on it. It ends with a line
+`ci: N passed, N failed`. `.ci/run` installs what it needs and calls it.
 
 ## Layout of the repository
 
@@ -92,25 +138,32 @@ it needs and calls it.
 | `rtl/` | the RTL, one module per file; `ebp_pkg.sv` sets `LANES` |
 | `tb/` | the top-level testbench and the register-file models |
 | `model/` | the bit-exact reference model and the vector generator |
-| `tests/` | unit tests, own checks, vectors written by the model (`tests/cases/`) |
+| `tests/` | unit tests, own checks, faults planted by sign-off, vectors written by the model (`tests/cases/`) |
 | `constraints/` | SDC by mode: `ebp_func.sdc`, `ebp_shift.sdc` (ps, fF) |
-| `flow/` | platform set-up and its check, synthesis settings, the Tcl stages, floorplan checks |
-| `signoff/` | sign-off configuration, the specification's limits, open items (`pending`) |
+| `flow/` | platform set-up and its check, settings, the Tcl stages, the views, the own checks |
+| `signoff/` | sign-off configuration with the project's faults, the specification's limits, open items (`pending`) |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run records and the layout picture |
+| `runs/` | run records, the run table and the layout pictures |
 
 ## Main targets
 
 | Target | Result |
 |---|---|
 | `make synth` | ORFS synthesis into `build/ebp/results/1_2_yosys.v` |
-| `make place` | floorplan, grid, scan swap and stitch, placement: `3_place.odb` |
+| `make place` | floorplan, grid, scan swap and stitch, port buffers, placement: `3_place.odb` |
 | `make layout` | clock tree, global and detailed route, the ECO stages, fill, final database and GDS |
-| `make views` | hand-off views in `build/ebp/final/views`: GDS, abstract LEF, Liberty for SS and FF, netlist, SPEF, SDC by mode |
-| `make signoff` | every stage from a clean checkout to GDS, the views, `signoff run` and the own checks |
-| `make checks`, `make stage-margins` | the own checks; `make rc-fit` also rewrites the fitted layer RC and its table |
-| `make bench`, `make mutants` | `signoff run` of the bench, with mutants |
+| `make views`, `make view-check` | the hand-off views, and their check against the sign-off run |
+| `make signoff` | the layout, the views, `signoff run` and every own check, each run whatever the others gave |
+| `make release` | `signoff run --release`, with the slow faults |
+| `make checks` | scan chain order and shift, four-state simulation, SLVT share, layer RC correlation, stage margins |
+| `make bench`, `make mutants` | `signoff run` of the bench, with coverage and mutants |
 | `make early` | `signoff run --early` on the placed database |
+| `make records`, `make rc-fit-refresh` | copy the last run's tables into `runs/`; fit the layer RC again and put it into the flow |
 
-`build/` holds every result and is not committed; `make` rebuilds it from the
-committed files.
+`build/` holds every result and is not committed. `make signoff` writes only
+under `build/`, and `RECORD=1` adds the renewal of `runs/signoff.csv` for a
+commit of its own. Make decides what to rebuild by file dates, not by
+content, so a stage is redone when one of its inputs is newer than its
+result. Only a clean checkout with an empty `build/` is sure to rebuild
+everything from the committed files, and the figures of release 1.0 come
+from such a run.
