@@ -18,7 +18,8 @@ whole core.
 
 ## Release 1.0
 
-Release 1.0 is tag `v1.0`. Its layout is run Layout 4, made
+Release 1.0 is commit 46e48a4 (tag `v1.0`), and the commit after it only
+names it here. Its layout is run Layout 4, made
 from a fresh clone with an empty build folder by `make layout` and then
 `make signoff RECORD=1`, with `THREADS=8`, from the flow of commit 7506ae2 and
 the checks of commit ab24cb5. Later commits change documents, run records
