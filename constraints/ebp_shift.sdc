@@ -14,9 +14,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # ---------------------------------------------------------------- mode
 
-# Shift mode holds scan_en high, so every flop captures SI and every clock
-# gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# The tester clocks shift and capture cycles alike at scan_clk and moves
+# scan_en between them, so scan_en is left free. Its paths to the scan
+# flops, clock gates and macro enables are timed against the shift budget,
+# and the capture paths through the flops' data inputs at scan_clk.
 
 # ---------------------------------------------------------------- drivers and loads
 

@@ -81,3 +81,11 @@ set ::plan(hold_margin)        15
 # ---------------------------------------------------------------- scan
 
 set ::plan(scan_chains) 8
+
+# Scan enable tree: leaf size in loads, leaves grouped by the first three
+# halvings (8 groups), and the buffer of each level
+set ::plan(scan_en,leaf)        72
+set ::plan(scan_en,group_depth) 3
+set ::plan(scan_en,leaf_cell)   BUFx12f_ASAP7_75t_L
+set ::plan(scan_en,group_cell)  BUFx16f_ASAP7_75t_L
+set ::plan(scan_en,root_cell)   BUFx16f_ASAP7_75t_L

@@ -17,9 +17,9 @@ CHECK_DB ?= $(lastword $(wildcard $(addprefix $(CHECKS_RESULTS)/,3_place.odb 4_c
 
 CHECKS_OPENROAD = timeout 900 $(OPENROAD) -exit -no_init -no_splash -threads $(CHECKS_THREADS)
 
-.PHONY: checks fourstate scan-shift vt-share rc-fit rc-fit-refresh stage-margins records stage-table unit-spread
+.PHONY: checks fourstate scan-shift scan-enable vt-share rc-fit rc-fit-refresh stage-margins records stage-table unit-spread
 
-checks: fourstate scan-shift vt-share rc-fit stage-margins
+checks: fourstate scan-shift scan-enable vt-share rc-fit stage-margins
 
 # ---------------------------------------------------------------- simulation
 
@@ -29,6 +29,30 @@ fourstate:
 # SCAN_ODB and SCAN_CHAINS choose another database and chain list.
 scan-shift:
 	bash $(CHECKS_ROOT)/tests/scan/run.sh
+
+# ---------------------------------------------------------------- scan enable tree
+
+# Levels, cells and arrivals of the scan_en tree in mode shift, a session
+# for each corner, on the final database and its extraction. The tree's own
+# delay is held to the design's figure at each corner.
+SCAN_ENABLE_ODB  ?= $(CHECKS_RESULTS)/6_final.odb
+SCAN_ENABLE_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
+SCAN_ENABLE_OUT  := $(CHECKS_OUT)/scan_enable
+SCAN_ENABLE_LIMIT_slow := 600
+SCAN_ENABLE_LIMIT_fast := 400
+
+scan-enable:
+	@mkdir -p $(SCAN_ENABLE_OUT)
+	@cd $(CHECKS_ROOT) && status=0; \
+	for corner in slow fast; do \
+	  limit=$(SCAN_ENABLE_LIMIT_slow); test $$corner = fast && limit=$(SCAN_ENABLE_LIMIT_fast); \
+	  FLOW_VARS=$(CHECKS_VARS) CHECK_CORNER=$$corner CHECK_LIMIT_PS=$$limit CHECK_OUT=$(SCAN_ENABLE_OUT) \
+	    CHECK_ODB=$(SCAN_ENABLE_ODB) CHECK_SPEF=$(SCAN_ENABLE_SPEF) CHECK_SDC=$(CHECKS_ROOT)/constraints/ebp_shift.sdc \
+	    $(CHECKS_OPENROAD) flow/checks/scan_enable_report.tcl > $(SCAN_ENABLE_OUT)/$$corner.log 2>&1 || status=1; \
+	  sed -n '/^scan_en tree/,$$p' $(SCAN_ENABLE_OUT)/$$corner.log | grep -v '^\[' || tail -n 20 $(SCAN_ENABLE_OUT)/$$corner.log; \
+	  grep -q '^SCAN ENABLE REPORT PASS' $(SCAN_ENABLE_OUT)/$$corner.log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "SCAN ENABLE FAIL"; exit 1; fi; echo "SCAN ENABLE PASS"
 
 # ---------------------------------------------------------------- cells
 

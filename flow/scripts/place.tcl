@@ -45,12 +45,81 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: [expr {[llength [$block getInsts]] - $before}] port buffers inserted, $port_buffers at their pins"
 
+# ---------------------------------------------------------------- scan enable tree
+
+# Left to repair_design, the 9,000 scan enable loads hang on one chain of
+# buffers (2.7 ns in Layout 4). Instead the loads are halved across the
+# longer side of their box until a leaf holds at most scan_en,leaf, and a
+# buffer goes to the centre of each leaf, of each group of leaves and of
+# the whole net.
+proc split_loads {loads path} {
+  if {[llength $loads] <= $::plan(scan_en,leaf)} {
+    lappend ::scan_enable_leaves [list $path $loads]
+    return
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide ? 0 : 1}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  split_loads [lrange $sorted 0 [expr {$half - 1}]] ${path}0
+  split_loads [lrange $sorted $half end] ${path}1
+}
+
+# Buffer the pins at their centre, and return the new buffer's input pin
+proc buffer_loads {pins cell name} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set count [llength $pins]
+  set location [list [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]]
+  insert_buffer -load_pins $pins -buffer_cell $cell -location $location -buffer_name $name -net_name $name
+  set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_pins [[$iterm getInst] getName]/A]
+    }
+  }
+  error "place: no driver on [$net getName] after buffering"
+}
+
+set enable_port_buffer [get_cells scan_en_port_buffer*]
+set enable_net [get_nets -of_objects [get_pins [get_full_name $enable_port_buffer]/Y]]
+set ::scan_enable_leaves {}
+set loads {}
+foreach pin [get_pins -of_objects $enable_net -filter "direction == input"] {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  lappend loads [list $x $y $pin]
+}
+split_loads $loads ""
+
+set leaf_inputs {}
+foreach leaf $::scan_enable_leaves {
+  lassign $leaf path members
+  set group [string range $path 0 [expr {$::plan(scan_en,group_depth) - 1}]]
+  dict lappend leaf_inputs $group \
+    [buffer_loads [lmap load $members {lindex $load 2}] $::plan(scan_en,leaf_cell) scan_en_leaf]
+}
+set group_inputs {}
+dict for {group inputs} $leaf_inputs {
+  lappend group_inputs [buffer_loads $inputs $::plan(scan_en,group_cell) scan_en_group]
+}
+buffer_loads $group_inputs $::plan(scan_en,root_cell) scan_en_root
+set leaf_sizes [lmap leaf $::scan_enable_leaves {llength [lindex $leaf 1]}]
+puts "place: scan_en tree of [llength $loads] loads, [llength $::scan_enable_leaves] leaves of\
+  [tcl::mathfunc::min {*}$leaf_sizes] to [tcl::mathfunc::max {*}$leaf_sizes], [dict size $leaf_inputs] groups, one root"
+
 # ---------------------------------------------------------------- repair
 
 estimate_parasitics -placement
 
 # The functional SDC holds scan_en by case analysis, and the resizer leaves
-# a constant net alone. Its tree to every scan flop is buffered with the
+# a constant net alone. The tree is repaired for slew and load with the
 # case lifted, and the case is restored for timing repair.
 unset_case_analysis [get_ports scan_en]
 repair_design
