@@ -3,6 +3,7 @@
 # ============================================================================
 
 package require json
+source [file join [file dirname [info script]] .. scripts views_ports.tcl]
 
 set failures 0
 
@@ -45,8 +46,11 @@ if {![dict exists {slow SS fast FF} $corner]} {
 set signoff_corner [dict get {slow SS fast FF} $corner]
 set timing_dir [file join $::env(SIGNOFF_DIR) timing func $signoff_corner]
 set report_file [file join $::env(SIGNOFF_DIR) report.json]
+
+# Port slacks of the flat block, written by the SDC session of mode func
+set flat_file [file join $::env(CHECK_OUT) ports_func_$corner.tsv]
 foreach file [list $::env(FLOW_VARS) $::env(VIEW_LEF) $::env(VIEW_LIB) $::env(VIEW_SDC) $::env(VIEW_GDS) $report_file \
-                [file join $timing_dir sta.tsv] [file join $timing_dir setup.rpt]] {
+                [file join $timing_dir setup.rpt] $flat_file] {
   if {![file exists $file]} {
     stop "input" "$file missing"
   }
@@ -287,37 +291,6 @@ if {$signed eq ""} {
 set hash [lindex [exec sha256sum $::env(VIEW_GDS)] 0]
 item [expr {$hash eq $signed}] "gds" [expr {$hash eq $signed ? "equal to the signed-off GDS" : "differs from the signed-off GDS"}]
 
-# Worst sign-off slack by port and kind (ps)
-set signoff {}
-set handle [open [file join $timing_dir sta.tsv] r]
-while {[gets $handle line] >= 0} {
-  set fields [split $line "\t"]
-  if {[lindex $fields 0] ne "slack"} continue
-  if {[llength $fields] != 7} {
-    close $handle
-    stop "sign-off facts" "unread line in [file join $timing_dir sta.tsv]: $line"
-  }
-  lassign $fields - side role on_port slack endpoint startpoint
-  switch -- "$role $on_port" {
-    "setup 0" { set kind input_setup; set port $startpoint }
-    "hold 0" { set kind input_hold; set port $startpoint }
-    "output setup 1" { set kind output_setup; set port $endpoint }
-    "output hold 1" { set kind output_hold; set port $endpoint }
-    default { continue }
-  }
-  if {![dict exists $signal_pins $port]} continue
-  set slack [expr {$slack * 1000.0}]
-  if {![dict exists $signoff $kind $port] || $slack < [dict get $signoff $kind $port]} {
-    dict set signoff $kind $port $slack
-  }
-}
-close $handle
-foreach kind {input_setup input_hold output_setup output_hold} {
-  if {![dict exists $signoff $kind]} {
-    stop "sign-off facts" "no $kind slack at any port in [file join $timing_dir sta.tsv]"
-  }
-}
-
 # Sign-off load on the clock port
 set clock_load ""
 foreach line [split [read_text [file join $timing_dir setup.rpt]] "\n"] {
@@ -352,49 +325,100 @@ if {$latency eq ""} {
 }
 info_line "model clock latency" [format "%.1f ps, latest rising" $latency]
 
-# The model carries no OCV derate and was written with sharp edges at its
-# pins, where sign-off had the drivers of the specification. A port at the
-# top is allowed to differ from sign-off by 15% of the clock latency: 5%
-# late and 5% early along the tree and the inner path, and 5% for the edge.
-set allowance [expr {0.15 * $latency}]
+# ---------------------------------------------------------------- port arcs
 
-proc worst_path {kind port} {
-  switch $kind {
-    input_setup { set paths [find_timing_paths -from [get_ports $port] -path_delay max] }
-    input_hold { set paths [find_timing_paths -from [get_ports $port] -path_delay min] }
-    output_setup { set paths [find_timing_paths -to [get_ports $port] -path_delay max] }
-    output_hold { set paths [find_timing_paths -to [get_ports $port] -path_delay min] }
-  }
-  if {![llength $paths]} {
-    return ""
-  }
-  return [lindex $paths 0]
+# Every port of the wrapper against the flat block, by edge at the port.
+# Pessimism is the flat slack less the model's, and an arc may be better
+# than sign-off by the rounding of the slacks only.
+set rounding_ps 0.01
+if {[catch {read_port_slacks $flat_file} flat_slacks]} {
+  stop "flat port slacks" $flat_slacks
+}
+set model_file [file join $::env(CHECK_OUT) ports_model_$corner.tsv]
+if {[catch {write_port_slacks $model_file; read_port_slacks $model_file} model_slacks]} {
+  stop "model port slacks" $model_slacks
 }
 
-# Three worst ports of each kind
-foreach kind {input_setup input_hold output_setup output_hold} {
-  set ranked [lsort -real -stride 2 -index 1 [dict get $signoff $kind]]
-  foreach {port signoff_slack} [lrange $ranked 0 5] {
-    set end [worst_path $kind $port]
-    if {$end eq ""} {
-      item 0 "$kind $port" "no path through the model"
-      continue
-    }
-    set slack [sta::time_sta_ui [$end slack]]
-    set difference [expr {$slack - $signoff_slack}]
-    if {[string match input_* $kind]} {
-      set label [dict get {input_setup setup input_hold hold} $kind]
-      set figure [sta::time_sta_ui [$end margin]]
-    } else {
-      set label "clock to out"
-      set side [dict get {output_setup max output_hold min} $kind]
-      set figure [expr {[sta::time_sta_ui [$end data_arrival_time]] - [get_property [get_pins u_ebp/clk] arrival_${side}_rise]}]
-    }
-    item [expr {abs($difference) <= $allowance}] "$kind $port" \
-      [format "%-12s %7.2f ps, slack %7.2f ps, sign-off %7.2f ps, %+6.2f ps of %.1f" \
-        $label $figure $slack $signoff_slack $difference $allowance]
-  }
+set kinds {input_setup input_hold output_max output_min}
+foreach kind $kinds {
+  set worst($kind,optimism) {-1e9 -}
+  set worst($kind,pessimism) {-1e9 -}
+  set arc_count($kind) 0
 }
+set unmatched {}
+set optimistic {}
+set constant 0
+set table [file join $::env(CHECK_OUT) port_arcs_$corner.csv]
+set handle [open $table w]
+puts $handle "port,direction,edge,kind,signoff_slack_ps,model_slack_ps,pessimism_ps,verdict"
+foreach key [lsort -dictionary [lsort -unique [concat [dict keys $flat_slacks] [dict keys $model_slacks]]]] {
+  lassign $key name edge side
+  set flat_slack none
+  set model_slack none
+  set direction ""
+  if {[dict exists $flat_slacks $key]} {
+    lassign [dict get $flat_slacks $key] direction flat_slack
+  }
+  if {[dict exists $model_slacks $key]} {
+    lassign [dict get $model_slacks $key] direction model_slack
+  }
+  set kind [port_arc_kind $direction $side]
+  if {$flat_slack eq "none" && $model_slack eq "none"} {
+    incr constant
+    puts $handle "$name,$direction,$edge,$kind,none,none,,untimed"
+    continue
+  }
+  if {$flat_slack eq "none" || $model_slack eq "none"} {
+    lappend unmatched "$name $edge $kind (sign-off $flat_slack, model $model_slack)"
+    puts $handle "$name,$direction,$edge,$kind,$flat_slack,$model_slack,,FAIL"
+    continue
+  }
+  set pessimism [expr {$flat_slack - $model_slack}]
+  set ok [expr {-$pessimism <= $rounding_ps}]
+  if {!$ok} {
+    lappend optimistic [list [expr {-$pessimism}] "$name $edge $kind"]
+  }
+  incr arc_count($kind)
+  if {$pessimism > [lindex $worst($kind,pessimism) 0]} {
+    set worst($kind,pessimism) [list $pessimism "$name $edge"]
+  }
+  if {-$pessimism > [lindex $worst($kind,optimism) 0]} {
+    set worst($kind,optimism) [list [expr {-$pessimism}] "$name $edge"]
+  }
+  puts $handle [format "%s,%s,%s,%s,%.3f,%.3f,%.3f,%s" $name $direction $edge $kind $flat_slack $model_slack $pessimism \
+    [expr {$ok ? "PASS" : "FAIL"}]]
+}
+close $handle
+info_line "port arc table" $table
+
+# Worst of each kind
+set corner_pessimism -1e9
+set corner_optimism -1e9
+foreach kind $kinds {
+  if {!$arc_count($kind)} {
+    item 0 $kind "no timed arc"
+    continue
+  }
+  lassign $worst($kind,pessimism) pessimism pessimism_pin
+  lassign $worst($kind,optimism) optimism optimism_pin
+  item [expr {$optimism <= $rounding_ps}] $kind \
+    [format "%3d arcs, worst pessimism %7.3f ps (%s), worst optimism %7.3f ps (%s)" \
+      $arc_count($kind) $pessimism $pessimism_pin $optimism $optimism_pin]
+  set corner_pessimism [expr {max($corner_pessimism, $pessimism)}]
+  set corner_optimism [expr {max($corner_optimism, $optimism)}]
+}
+item [expr {![llength $unmatched]}] "arcs on every timed pin" \
+  [expr {[llength $unmatched] ? "[llength $unmatched] arcs on one side only, first [lindex $unmatched 0]" : \
+    "$constant untimed in both, none on one side only"}]
+item [expr {![llength $optimistic]}] "no optimistic arc" \
+  [expr {[llength $optimistic] ? "[llength $optimistic] arcs better than sign-off by more than $rounding_ps ps" : \
+    "none better than sign-off by more than $rounding_ps ps"}]
+foreach entry [lrange [lsort -real -decreasing -index 0 $optimistic] 0 4] {
+  lassign $entry optimism what
+  info_line "optimistic" [format "%-36s %7.3f ps" $what $optimism]
+}
+info_line "model against sign-off" [format "%s worst pessimism %.3f ps, worst optimism %.3f ps" \
+  $signoff_corner $corner_pessimism $corner_optimism]
 
 # ---------------------------------------------------------------- verdict
 

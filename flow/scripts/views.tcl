@@ -26,8 +26,9 @@ read_spef -corner $corner $::env(VIEW_SPEF)
 
 # ---------------------------------------------------------------- views
 
-write_timing_model -library_name ebp_$corner [file join $::env(VIEW_DIR) ebp_$corner.lib]
+# views_fit.tcl makes the hand-off model from this one
+write_timing_model -library_name ebp_$corner $::env(VIEW_MODEL)
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers [file join $::env(VIEW_DIR) ebp.lef]
 }
-puts "views: wrote the $corner view"
+puts "views: wrote the $corner model"
