@@ -77,7 +77,7 @@ fails = "gatesim:synth/test=reset"
 
 # Own checks on a bad input. Stage margins read the report of the last
 # make signoff, which a run into build/signoff/ebp empties first, so that
-# fault and the slow layer RC one run at a release only.
+# fault and the slow layer RC ones run at a release only.
 [[fault]]
 name    = "scan_order_swapped"
 build   = "bash tests/faults/own_scan_swap.sh"
@@ -116,6 +116,14 @@ release = true
 [[fault]]
 name    = "layer_rc_scaled"
 patch   = "tests/faults/own_layer_rc.patch"
+command = "make rc-fit"
+says    = "FAIL  correlation"
+needs   = ["build/ebp/results/5_2_route.odb"]
+release = true
+
+[[fault]]
+name    = "layer_resistance_scaled"
+patch   = "tests/faults/own_layer_rc_resistance.patch"
 command = "make rc-fit"
 says    = "FAIL  correlation"
 needs   = ["build/ebp/results/5_2_route.odb"]

@@ -73,7 +73,8 @@ RC_FIT_ENV = FLOW_VARS=$(CHECKS_VARS) CHECK_ODB=$(RC_FIT_ODB) RC_FIT_OUT=$(RC_FI
              RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
              SDC_FILE=$(CHECKS_ROOT)/constraints/ebp_func.sdc LAYER_RC_FIT=$(RC_FIT_USED)
 
-# The table is written also when the correlation misses its target.
+# The table is written also when the correlation misses its target, and the
+# check fails if either the comparison or the table does.
 rc-fit:
 	@test -f $(RC_FIT_ODB) || { echo "FAIL  database     $(RC_FIT_ODB) missing"; echo "RC FIT FAIL"; exit 1; }
 	@test -f $(CHECKS_VARS) || { echo "FAIL  settings     $(CHECKS_VARS) missing"; echo "RC FIT FAIL"; exit 1; }
@@ -88,12 +89,15 @@ rc-fit:
 	cd $(CHECKS_ROOT) && $(RC_FIT_ENV) RC_FIT_STEP=estimate $(CHECKS_OPENROAD) flow/checks/rc_fit.tcl > $(RC_FIT_OUT)/estimate.log 2>&1 || \
 	  { tail -n 20 $(RC_FIT_OUT)/estimate.log; echo "RC FIT FAIL"; exit 1; }
 	@grep -E '^(PASS|FAIL| {6})' $(RC_FIT_OUT)/estimate.log
-	cd $(CHECKS_ROOT) && $(RC_FIT_ENV) RC_FIT_STEP=compare $(CHECKS_OPENROAD) flow/checks/rc_fit.tcl > $(RC_FIT_OUT)/compare.log 2>&1; \
+	@cd $(CHECKS_ROOT) && $(RC_FIT_ENV) RC_FIT_STEP=compare $(CHECKS_OPENROAD) flow/checks/rc_fit.tcl > $(RC_FIT_OUT)/compare.log 2>&1; \
 	  status=$$?; \
-	  grep -E '^(PASS|FAIL|RC FIT| {6})' $(RC_FIT_OUT)/compare.log || tail -n 20 $(RC_FIT_OUT)/compare.log; \
-	  test -f $(RC_FIT_OUT)/correlation.csv && cd $(CHECKS_ROOT) && $(PYTHON_EXE) flow/setup/fit_layer_rc.py table \
-	    --summary $(RC_FIT_OUT)/fit.json --correlation $(RC_FIT_OUT)/correlation.csv \
-	    --used $(RC_FIT_USED) --out $(RC_FIT_OUT)/rc_fit.rst; \
+	  grep -E '^(PASS|FAIL| {6})' $(RC_FIT_OUT)/compare.log; \
+	  grep -qE '^(PASS|FAIL)  ' $(RC_FIT_OUT)/compare.log || { tail -n 20 $(RC_FIT_OUT)/compare.log; status=1; }; \
+	  test -f $(RC_FIT_OUT)/correlation.csv && test -f $(RC_FIT_OUT)/correlation.json && \
+	    $(PYTHON_EXE) flow/setup/fit_layer_rc.py table \
+	      --summary $(RC_FIT_OUT)/fit.json --correlation $(RC_FIT_OUT)/correlation.csv \
+	      --verdict $(RC_FIT_OUT)/correlation.json --used $(RC_FIT_USED) --out $(RC_FIT_OUT)/rc_fit.rst || status=1; \
+	  if [ $$status -eq 0 ]; then echo "RC FIT PASS"; else echo "RC FIT FAIL"; fi; \
 	  exit $$status
 
 # A new fit for the flow, committed on its own

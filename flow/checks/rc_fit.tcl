@@ -24,8 +24,20 @@ proc give_up {message} {
   exit 1
 }
 
-if {![file exists $odb_file]} {
-  give_up "database $odb_file missing"
+set inputs [dict create \
+  extract  {CHECK_ODB RCX_RULES} \
+  estimate {CHECK_ODB SDC_FILE LAYER_RC_FIT} \
+  compare  {CHECK_ODB SDC_FILE}]
+if {![dict exists $inputs $step]} {
+  give_up "unknown step $step"
+}
+foreach name [dict get $inputs $step] {
+  if {![info exists ::env($name)]} {
+    give_up "$name not set"
+  }
+  if {![file isfile $::env($name)]} {
+    give_up "$::env($name) missing"
+  }
 }
 
 # ---------------------------------------------------------------- extraction
@@ -135,9 +147,20 @@ read_db $odb_file
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# The launch clock arrival is read at the rising edge of a register's clock
+# pin, so a falling-edge register or a latch would be given a wrong one.
+if {[llength [all_registers -fall_clock [all_clocks]]] > 0 || [llength [all_registers -level_sensitive]] > 0} {
+  give_up "registers on a falling clock edge or latches, whose launch arrival is not read"
+}
+
+# Brackets in an instance name are escaped, and those of a bus port's bit
+# are not.
 proc find_object {name} {
   set pattern [string map {[ \\[ ] \\]} $name]
   set object [get_pins -quiet $pattern]
+  if {[llength $object] != 1} {
+    set object [get_ports -quiet $name]
+  }
   if {[llength $object] != 1} {
     set object [get_ports -quiet $pattern]
   }
@@ -147,20 +170,47 @@ proc find_object {name} {
   return $object
 }
 
-# Data pins of a path, from the launching pin to the endpoint
-proc data_pins {path_end} {
-  set path [$path_end path]
-  set pins [lreverse [$path pins]]
-  set start [lsearch -exact $pins [[$path start_path] pin]]
-  set names {}
-  foreach pin [lrange $pins $start end] {
-    lappend names [get_full_name $pin]
-  }
-  return $names
-}
-
 proc picoseconds {time} {
   return [format %.2f [sta::time_sta_ui $time]]
+}
+
+# Figures of a path end: data arrival, slack, start kind, arrival at the
+# start point and the pins from the launching register's clock pin, or from
+# the input port, to the endpoint
+proc path_figures {path_end} {
+  set path [$path_end path]
+  set start [$path start_path]
+  set pins [lreverse [$path pins]]
+  set index [lsearch -exact $pins [$start pin]]
+  if {$index < 0} {
+    give_up "start point of the path to [get_full_name [$path_end pin]] not among its pins"
+  }
+  set kind port
+  if {$index > 0} {
+    set kind register
+    incr index -1
+  }
+  set names {}
+  foreach pin [lrange $pins $index end] {
+    lappend names [get_full_name $pin]
+  }
+  return [list [picoseconds [$path_end data_arrival_time]] [picoseconds [$path_end slack]] $kind \
+    [picoseconds [$start arrival]] $names]
+}
+
+# Reading a pin's arrival ends every path end found so far, so it is called
+# only once their figures are copied. An input port arrives at its input
+# delay after the clock pin that the constraints refer it to, which is
+# taken as its launch clock arrival.
+proc launch_arrival {kind start_arrival pins} {
+  if {$kind eq "port"} {
+    return $start_arrival
+  }
+  set clock_pin [lindex $pins 0]
+  if {![info exists ::launch_arrivals($clock_pin)]} {
+    set ::launch_arrivals($clock_pin) [format %.2f [get_property [find_object $clock_pin] arrival_max_rise]]
+  }
+  return $::launch_arrivals($clock_pin)
 }
 
 # ---------------------------------------------------------------- estimated paths
@@ -179,32 +229,41 @@ if {$step eq "estimate"} {
     give_up "[llength $ends] setup paths found, $path_count wanted"
   }
 
-  set handle [open $paths w]
+  set figures {}
   foreach path_end $ends {
-    set start_path [[$path_end path] start_path]
-    puts $handle [list path [get_full_name [$path_end pin]] [picoseconds [$path_end data_arrival_time]] \
-      [picoseconds [$start_path arrival]] [picoseconds [$path_end slack]] [data_pins $path_end]]
+    lappend figures [list [get_full_name [$path_end pin]] {*}[path_figures $path_end]]
+  }
+
+  set handle [open $paths w]
+  foreach entry $figures {
+    lassign $entry endpoint arrival slack kind start_arrival pins
+    puts $handle [list path $endpoint $arrival [launch_arrival $kind $start_arrival $pins] $slack $pins]
   }
   close $handle
-  puts "      estimated    [llength $ends] paths, worst slack [picoseconds [[lindex $ends 0] slack]] ps"
+  puts "      estimated    [llength $figures] paths, worst slack [lindex $figures 0 2] ps"
   exit 0
 }
 
 # ---------------------------------------------------------------- extracted paths
 
-if {$step ne "compare"} {
-  give_up "unknown step $step"
-}
-if {![file exists $spef] || ![file exists $paths]} {
+if {![file isfile $spef] || ![file isfile $paths]} {
   give_up "extraction or estimated paths missing in $out_dir"
 }
 read_spef $spef
 
 set estimated {}
-proc path {endpoint arrival launch slack pins} {
-  lappend ::estimated [list $endpoint $arrival $launch $slack $pins]
+set handle [open $paths]
+set number 0
+while {[gets $handle line] >= 0} {
+  incr number
+  if {[catch {llength $line} size] || $size != 6 || [lindex $line 0] ne "path"
+      || ![string is double -strict [lindex $line 2]] || ![string is double -strict [lindex $line 3]]
+      || [llength [lindex $line 5]] < 2} {
+    give_up "unparsed line $number of $paths"
+  }
+  lappend estimated [lrange $line 1 end]
 }
-source $paths
+close $handle
 if {[llength $estimated] != $path_count} {
   give_up "[llength $estimated] estimated paths read, $path_count wanted"
 }
@@ -228,21 +287,26 @@ if {[llength $bulk] < $path_count} {
 
 # Path ends live only until the next search, so their figures are copied.
 foreach path_end $bulk {
-  set extracted([data_pins $path_end]) [list [picoseconds [$path_end data_arrival_time]] \
-    [picoseconds [[[$path_end path] start_path] arrival]]]
+  lassign [path_figures $path_end] arrival slack kind start_arrival pins
+  set extracted($pins) [list $arrival $kind $start_arrival]
 }
 
+# ---------------------------------------------------------------- comparison
+
 set handle [open [file join $out_dir correlation.csv] w]
-puts $handle "endpoint,estimated_arrival_ps,extracted_arrival_ps,difference_pct,estimated_data_ps,extracted_data_ps,found_in_search"
+puts $handle [join {endpoint start estimated_delay_ps extracted_delay_ps difference_pct
+  estimated_launch_ps extracted_launch_ps estimated_arrival_ps extracted_arrival_ps arrival_difference_pct
+  found_in_search} ,]
 set within 0
-set data_within 0
+set arrival_within 0
 set retimed 0
+set launches [dict create register {} port {}]
 set rows {}
 foreach entry $estimated {
   lassign $entry endpoint arrival launch slack pins
   set same 1
   if {[info exists extracted($pins)]} {
-    lassign $extracted($pins) extracted_arrival extracted_launch
+    lassign $extracted($pins) extracted_arrival kind start_arrival
   } else {
     set same 0
     set through {}
@@ -254,45 +318,79 @@ foreach entry $estimated {
     if {$path_end eq ""} {
       give_up "estimated path to $endpoint not found in the extracted timing"
     }
-    set extracted_arrival [picoseconds [$path_end data_arrival_time]]
-    set extracted_launch [picoseconds [[[$path_end path] start_path] arrival]]
+    lassign [path_figures $path_end] extracted_arrival slack kind start_arrival
     incr retimed
   }
-  set difference [expr {($arrival - $extracted_arrival) / $extracted_arrival}]
-  set data [expr {$arrival - $launch}]
-  set extracted_data [expr {$extracted_arrival - $extracted_launch}]
+  set extracted_launch [launch_arrival $kind $start_arrival $pins]
+  dict lappend launches $kind [list $launch $extracted_launch]
+  set delay [expr {$arrival - $launch}]
+  set extracted_delay [expr {$extracted_arrival - $extracted_launch}]
+  if {$delay <= 0 || $extracted_delay <= 0} {
+    give_up "path to $endpoint has a delay of $delay ps estimated and $extracted_delay ps extracted"
+  }
+  set difference [expr {($delay - $extracted_delay) / $extracted_delay}]
+  set arrival_difference [expr {($arrival - $extracted_arrival) / $extracted_arrival}]
   if {abs($difference) <= $tolerance} {
     incr within
   }
-  if {$extracted_data > 0 && abs($data - $extracted_data) <= $tolerance * $extracted_data} {
-    incr data_within
+  if {abs($arrival_difference) <= $tolerance} {
+    incr arrival_within
   }
-  lappend rows [list $endpoint $arrival $extracted_arrival [expr {100.0 * $difference}] $data $extracted_data $same \
+  lappend rows [list $endpoint $delay $extracted_delay [expr {100.0 * $difference}] $launch $extracted_launch \
     [expr {abs($difference)}]]
-  puts $handle [join [list $endpoint $arrival $extracted_arrival [format %.2f [expr {100.0 * $difference}]] \
-    [format %.2f $data] [format %.2f $extracted_data] $same] ,]
+  puts $handle [join [list $endpoint $kind [format %.2f $delay] [format %.2f $extracted_delay] \
+    [format %.2f [expr {100.0 * $difference}]] $launch $extracted_launch $arrival $extracted_arrival \
+    [format %.2f [expr {100.0 * $arrival_difference}]] $same] ,]
 }
 close $handle
 
 # ---------------------------------------------------------------- report
 
-puts "      worst differences of data arrival (estimated against extracted)"
-puts [format "      %-64s %10s %10s %8s" endpoint "est ps" "ext ps" "diff %"]
-set ranked [lsort -real -decreasing -index 7 $rows]
+puts "      worst differences of path delay, launch clock arrival left out (estimated against extracted)"
+puts [format "      %-64s %9s %9s %8s %11s %11s" endpoint "est ps" "ext ps" "diff %" "launch est" "launch ext"]
+set ranked [lsort -real -decreasing -index 6 $rows]
 foreach row [lrange $ranked 0 14] {
-  lassign $row endpoint arrival extracted_arrival difference
-  puts [format "      %-64s %10.1f %10.1f %+8.2f" [string range $endpoint end-63 end] $arrival $extracted_arrival $difference]
+  lassign $row endpoint delay extracted_delay difference launch extracted_launch
+  puts [format "      %-64s %9.1f %9.1f %+8.2f %11.1f %11.1f" [string range $endpoint end-63 end] \
+    $delay $extracted_delay $difference $launch $extracted_launch]
 }
-puts "      paths        $path_count, $retimed not among the $per_endpoint worst extracted paths to their endpoint and timed again"
-puts [format "      data path    %.1f %% within %.0f %% without the launch clock arrival (not judged)" \
-  [expr {100.0 * $data_within / $path_count}] [expr {100 * $tolerance}]]
+puts "      paths        $path_count, $retimed not among the $per_endpoint worst extracted paths to their endpoint\
+  and timed again"
+
+# Launch clock arrival beside the judged delay
+foreach kind {register port} {
+  set pairs [dict get $launches $kind]
+  if {[llength $pairs] == 0} {
+    continue
+  }
+  set total 0.0
+  set extracted_total 0.0
+  set largest 0.0
+  foreach pair $pairs {
+    lassign $pair launch extracted_launch
+    set total [expr {$total + $launch}]
+    set extracted_total [expr {$extracted_total + $extracted_launch}]
+    if {abs($launch - $extracted_launch) > abs($largest)} {
+      set largest [expr {$launch - $extracted_launch}]
+    }
+  }
+  set count [llength $pairs]
+  puts [format "      launch clock %d paths from %s, %.1f ps estimated and %.1f ps extracted on average\
+    (%+.1f ps, %+.1f %%), largest difference %+.1f ps (not judged)" \
+    $count [expr {$kind eq "port" ? "an input port, input delay included" : "a register"}] \
+    [expr {$total / $count}] [expr {$extracted_total / $count}] [expr {($total - $extracted_total) / $count}] \
+    [expr {100.0 * ($total - $extracted_total) / $extracted_total}] $largest]
+}
+puts [format "      data arrival %.1f %% within %.0f %% with the launch clock arrival included (information only, not judged)" \
+  [expr {100.0 * $arrival_within / $path_count}] [expr {100 * $tolerance}]]
 
 set share [expr {double($within) / $path_count}]
-set ok [expr {$share >= $target}]
-puts [format "%-4s  correlation  %.1f %% of %d paths within %.0f %% of the extracted arrival, target %.0f %%" \
-  [expr {$ok ? "PASS" : "FAIL"}] [expr {100.0 * $share}] $path_count [expr {100 * $tolerance}] [expr {100 * $target}]]
-if {!$ok} {
-  puts "RC FIT FAIL"
-  exit 1
-}
-puts "RC FIT PASS"
+set verdict [expr {$share >= $target ? "PASS" : "FAIL"}]
+set handle [open [file join $out_dir correlation.json] w]
+puts $handle [format {{"paths": %d, "tolerance": %g, "target": %g, "within": %d, "verdict": "%s"}} \
+  $path_count $tolerance $target $within $verdict]
+close $handle
+
+puts [format "%-4s  correlation  %.1f %% of %d path delays within %.0f %% of the extracted delay, target %.0f %%" \
+  $verdict [expr {100.0 * $share}] $path_count [expr {100 * $tolerance}] [expr {100 * $target}]]
+exit [expr {$verdict eq "PASS" ? 0 : 1}]

@@ -285,11 +285,14 @@ def write_tcl(path, summary):
 def table(args):
     with open(args.summary) as handle:
         summary = json.load(handle)
-    rows = []
-    with open(args.correlation) as handle:
-        rows = list(csv.DictReader(handle))
-    if not rows:
-        fail(f"no paths in {args.correlation}")
+    verdict = read_verdict(args.verdict)
+    rows = read_correlation(args.correlation)
+    if len(rows) != verdict["paths"]:
+        fail(f"{len(rows)} paths in {args.correlation}, {verdict['paths']} wanted")
+    within = sum(1 for row in rows if abs(row["estimated_delay_ps"] - row["extracted_delay_ps"])
+                 <= verdict["tolerance"] * row["extracted_delay_ps"])
+    if within != verdict["within"]:
+        fail(f"{within} paths within tolerance in {args.correlation}, the comparison counted {verdict['within']}")
 
     lines = [
         "Layer RC fit and path correlation",
@@ -339,33 +342,105 @@ def table(args):
         ("Resistance", *[f"{100 * v:.1f} %" for v in error["resistance_platform"] + error["resistance_fitted"]]),
     ])
 
-    differences = [float(row["difference_pct"]) for row in rows]
-    within = sum(1 for d in differences if abs(d) <= 10.0)
-    found = sum(1 for row in rows if row["found_in_search"] == "1")
+    tolerance = 100.0 * verdict["tolerance"]
+    delay = [row["difference_pct"] for row in rows]
+    arrival = [row["arrival_difference_pct"] for row in rows]
+    found = sum(1 for row in rows if row["found_in_search"] == 1)
+    ports = sum(1 for row in rows if row["start"] == "port")
     lines += [
         "",
         "2. Path correlation",
         "-------------------",
         "",
         *paragraph(f"The {len(rows)} worst setup paths at SS (one per endpoint) were found with "
-                   f"global-route estimates and the layer RC of ``{shown(args.used)}``, and timed again on the extracted "
-                   f"SPEF. {within} of them ({100.0 * within / len(rows):.1f} %) have an estimated data "
-                   f"arrival within 10 % of the extracted one, against the specification's 90 %, "
-                   f"and the estimate is {sum(differences) / len(differences):+.1f} % off on average. "
-                   f"The data arrival includes the launch clock's arrival. "
-                   f"{found} paths were found among the worst extracted paths to their endpoint, and "
-                   f"the rest were timed through every pin of the estimated path. The table gives the "
-                   f"largest differences."),
+                   f"global-route estimates and the layer RC of ``{shown(args.used)}``, and timed again on the "
+                   f"extracted SPEF. A path's delay is taken from the clock pin of its launching register "
+                   f"({len(rows) - ports} paths) or from its input port ({ports} paths) to the endpoint, so "
+                   f"the launch clock's arrival is left out. {within} path delays "
+                   f"({100.0 * within / len(rows):.1f} %) are within {tolerance:g} % of the extracted ones, "
+                   f"against the target of {100 * verdict['target']:g} %, and the check "
+                   f"{'passes' if verdict['verdict'] == 'PASS' else 'fails'}. {found} paths were found among "
+                   f"the worst extracted paths to their endpoint, and the rest were timed through every pin "
+                   f"of the estimated path."),
+        "",
+        *paragraph("The table sets the judged path delay beside the launch clock arrival, which is read at "
+                   "the launching register's clock pin and, for a path from an input port, includes the "
+                   "input delay. The data arrival is the sum of the two and is given for information only."),
         "",
     ]
-    ranked = sorted(rows, key=lambda row: -abs(float(row["difference_pct"])))[:10]
-    lines += rst_table(("Endpoint", "Estimated (ps)", "Extracted (ps)", "Difference"), [
-        (f"``{row['endpoint']}``", f"{float(row['estimated_arrival_ps']):.1f}",
-         f"{float(row['extracted_arrival_ps']):.1f}", f"{float(row['difference_pct']):+.1f} %")
+    body = [("Path delay (judged)", str(len(rows)), f"{100.0 * within / len(rows):.1f} %", f"{mean(delay):+.1f} %",
+             f"{largest(delay):+.1f} %")]
+    for kind, name in (("register", "Launch clock, registers"), ("port", "Launch clock, input ports")):
+        pairs = [(row["estimated_launch_ps"], row["extracted_launch_ps"]) for row in rows if row["start"] == kind]
+        if not pairs:
+            continue
+        differences = [estimate - extracted for estimate, extracted in pairs]
+        relative = 100.0 * sum(differences) / sum(extracted for _, extracted in pairs)
+        body.append((name, str(len(pairs)),
+                     share([100.0 * (estimate / extracted - 1) for estimate, extracted in pairs], tolerance),
+                     f"{mean(differences):+.1f} ps ({relative:+.1f} %)", f"{largest(differences):+.1f} ps"))
+    body.append(("Data arrival (information)", str(len(rows)), share(arrival, tolerance), f"{mean(arrival):+.1f} %",
+                 f"{largest(arrival):+.1f} %"))
+    lines += rst_table(("Quantity", "Paths", f"Within {tolerance:g} %", "Mean difference", "Largest difference"), body)
+    lines += [
+        "",
+        *paragraph("The table gives the largest differences of path delay, with the launch clock arrival "
+                   "of each path."),
+        "",
+    ]
+    ranked = sorted(rows, key=lambda row: -abs(row["difference_pct"]))[:10]
+    lines += rst_table(("Endpoint", "Estimated (ps)", "Extracted (ps)", "Difference", "Launch, est. (ps)",
+                        "Launch, ext. (ps)"), [
+        (f"``{row['endpoint']}``", f"{row['estimated_delay_ps']:.1f}", f"{row['extracted_delay_ps']:.1f}",
+         f"{row['difference_pct']:+.1f} %", f"{row['estimated_launch_ps']:.1f}", f"{row['extracted_launch_ps']:.1f}")
         for row in ranked])
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"      table        {args.out}")
+
+
+def read_verdict(path):
+    try:
+        with open(path) as handle:
+            verdict = json.load(handle)
+    except ValueError as error:
+        fail(f"unparsed verdict in {path}: {error}")
+    missing = [key for key in ("paths", "tolerance", "target", "within", "verdict") if key not in verdict]
+    if missing:
+        fail(f"{', '.join(missing)} missing in {path}")
+    return verdict
+
+
+def read_correlation(path):
+    numbers = ("estimated_delay_ps", "extracted_delay_ps", "difference_pct", "estimated_launch_ps",
+               "extracted_launch_ps", "estimated_arrival_ps", "extracted_arrival_ps", "arrival_difference_pct")
+    rows = []
+    with open(path) as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames is None or not set(numbers) <= set(reader.fieldnames):
+            fail(f"unexpected header in {path}")
+        for row in reader:
+            try:
+                row.update({key: float(row[key]) for key in numbers})
+                row["found_in_search"] = int(row["found_in_search"])
+            except (TypeError, ValueError):
+                fail(f"unparsed line {reader.line_num} of {path}")
+            if row["start"] not in ("register", "port") or None in row:
+                fail(f"unparsed line {reader.line_num} of {path}")
+            rows.append(row)
+    return rows
+
+
+def mean(values):
+    return sum(values) / len(values)
+
+
+def largest(values):
+    return max(values, key=abs)
+
+
+def share(values, tolerance):
+    return f"{100.0 * sum(1 for value in values if abs(value) <= tolerance) / len(values):.1f} %"
 
 
 def shown(path):
@@ -408,12 +483,13 @@ def main():
 
     table_parser = commands.add_parser("table")
     table_parser.add_argument("--summary", required=True)
-    table_parser.add_argument("--correlation", required=True)
+    table_parser.add_argument("--correlation", required=True, help="path figures (csv)")
+    table_parser.add_argument("--verdict", required=True, help="counts and verdict of the comparison (json)")
     table_parser.add_argument("--used", required=True, help="layer RC that the estimates used")
     table_parser.add_argument("--out", required=True)
 
     args = parser.parse_args()
-    for name in ("platform", "lengths", "spef", "summary", "correlation"):
+    for name in ("platform", "lengths", "spef", "summary", "correlation", "verdict"):
         path = getattr(args, name, None)
         if path and not (name == "summary" and args.command == "fit") and not os.path.isfile(path):
             fail(f"{path} missing")
