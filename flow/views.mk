@@ -10,7 +10,7 @@
 # it, so every view is written again on each call. Logs follow EBP_VIEWS.
 EBP_VIEWS     ?= $(EBP_FINAL)/views
 VIEWS_LOGS    ?= $(EBP_VIEWS)/logs
-VIEWS_RUN     ?= Layout 4
+VIEWS_RUN     ?= Layout 5
 VIEWS_THREADS ?= 4
 VIEWS_ODB     ?= $(EBP_RESULTS)/6_final.odb
 VIEWS_NETLIST ?= $(EBP_RESULTS)/6_final.v
