@@ -124,12 +124,19 @@ if {[llength $port_buffers] || $setup_slack < $setup_margin || $hold_slack < $ho
   }
   puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc [file join $::reports_dir 5_3_eco_drc.rpt] -verbose 1
-  set violations [drt::detailed_route_num_drvs]
-  if {$violations != 0} {
-    stage_fail "$violations routing violations after the repair"
+
+  # With no net touched, detailed_route would still route the whole block
+  # again from its guides (an hour), so the routed wires are kept.
+  if {[dict size $touched] == 0} {
+    set repaired 0
+  } else {
+    detailed_route -output_drc [file join $::reports_dir 5_3_eco_drc.rpt] -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations != 0} {
+      stage_fail "$violations routing violations after the repair"
+    }
+    global_connect
   }
-  global_connect
 }
 
 # ---------------------------------------------------------------- checks

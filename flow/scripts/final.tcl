@@ -11,6 +11,21 @@ set ::clock_tree_built 1
 read_constraints
 backend_layers
 
+# ---------------------------------------------------------------- net names
+
+# insert_buffer can give a buffer and its output net the same name. A SPEF
+# reader then takes that net's inner nodes for pins of the instance and
+# drops them, so such nets are renamed before anything is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances of the same name"
+
 # ---------------------------------------------------------------- fill
 
 filler_placement $::backend(FILL_CELLS)
