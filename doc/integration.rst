@@ -12,7 +12,7 @@ fabric on its west edge, and it sends pooled 64-element BF16 vectors to the
 interaction engine on its east edge. It is one flat ASAP7 block with one clock
 input, six register-file macros and full scan.
 
-The figures in these notes are from run Layout 4, the layout of release 1.0,
+The figures in these notes are from run Layout 5, the layout of release 1.1,
 whose final database and GDS were signed off. The hand-off views are built by
 ``make views`` from the final routed database, each timing view in an
 OpenROAD session of its own, because with several corners loaded the fast
@@ -31,11 +31,9 @@ View                    Content
                         physical-only cells
 ``ebp.spef``            parasitics extracted from the routed database as
                         sign-off extracts them, one set for every corner
-``ebp_slow.lib``        timing model at SS (0.63 V, 100 C) from the routed
-                        database with its SPEF and the ``func`` constraints,
-                        without their driving cells
-``ebp_fast.lib``        timing model at FF (0.77 V, 0 C), written in the same
-                        way
+``ebp_slow.lib``        timing model at SS (0.63 V, 100 C) of mode ``func``,
+                        fitted to the flat timing of the routed database
+``ebp_fast.lib``        timing model at FF (0.77 V, 0 C), made in the same way
 ``ebp_func.sdc``,       stand-alone constraints of each mode at SS, with the
 ``ebp_shift.sdc``       port budgets written as numbers
 ``ebp_func_fast.sdc``,  the same at FF
@@ -48,50 +46,81 @@ register whose clock arrival is nearest the block's mean clock arrival
 (section 4.1). OpenSTA counts a maximum delay from that register's late
 arrival and a minimum delay from its early arrival, so the written numbers are
 the budget plus those arrivals for an input and the budget less them for an
-output. The table gives the arrivals of run Layout 4 at the reference
-register (``u_tag_tracker/in_flight[17]``).
+output. The reference register can differ between corners and between
+layouts. The table gives the arrivals of run Layout 5.
 
-======  ============  =============  ============  ================================
-Corner  Mean arrival  Early arrival  Late arrival  Index input, -max and -min
-======  ============  =============  ============  ================================
-SS      349.7 ps      326.1 ps       373.2 ps      753.2 ps and 326.1 ps
-FF      198.5 ps      185.4 ps       211.6 ps      591.6 ps and 185.4 ps
-======  ============  =============  ============  ================================
+======  ===========================================  ============  =============  ============  ================================
+Corner  Reference register                           Mean arrival  Early arrival  Late arrival  Index input, -max and -min
+======  ===========================================  ============  =============  ============  ================================
+SS      ``u_drain/g_fifo_word[2].stored[109]``       349.2 ps      323.4 ps       375.1 ps      755.1 ps and 323.4 ps
+FF      ``u_request_steer/stage1_base[20]``          198.3 ps      185.5 ps       211.1 ps      591.1 ps and 185.5 ps
+======  ===========================================  ============  =============  ============  ================================
+
+The timing models are made in three OpenSTA and OpenROAD sessions for each
+corner, with one corner loaded in each. ``write_timing_model`` first writes a
+model from the routed database with its SPEF and the ``func`` constraints of
+the corner, less their driving cells. That model leaves out the 5% OCV
+derates and takes ideal clock edges at the pins, which made the models of
+release 1.0 up to 30 ps optimistic at the ports. A second session therefore
+times the flat netlist with the SPEF and the whole ``func`` SDC of the corner,
+as sign-off does, and records the worst slack of every port for each edge. A
+third session places the written model in a one-instance wrapper under the
+same SDC and moves each setup and hold constraint and each clock-to-output
+table by the difference in slack, rounded up to 0.001 ps. Every output
+carries two clock arcs, the first giving the latest clock-to-output time and
+the second the earliest (marked ``sdf_cond : "earliest"``).
+
+The models are exact with the driving cell and the 5 fF port loads of the
+mode SDCs, and with the 5% cell derates of the specification applied to the
+block at the top, as the mode SDCs apply them. Without those derates the
+latest clock-to-output arcs are about 5% short. Setup and hold constraints
+are scalar, and the clock-to-output offset is the same at every load. The
+models cover mode ``func``, in which ``scan_en`` is held low and has no arc,
+so a parent timing mode ``shift`` must time the block flat with ``ebp.v``
+and ``ebp.spef``.
 
 ``make view-check`` loads the views as the parent would. In OpenROAD it reads
 the kit's LEF, ``ebp.lef`` and the timing model of one corner around a
 one-instance wrapper, and in OpenSTA it reads each mode SDC alone with the
-netlist and the SPEF. The table gives what it measured on the views of run
-Layout 4, against the floorplan and the sign-off run. On the views of run
-Layout 3 it was seen to fail on an abstract with one pin moved to the north
-edge, on the FF model given as the SS one, and on the committed SDC in place
-of a generated one.
+netlist and the SPEF. The flat port slacks of the mode SDCs are first held
+to the sign-off reports wherever those list the same path. The check then
+compares every port arc of each model with them and fails on any arc that is
+better than sign-off by more than 0.01 ps. The table gives what it measured
+on the views of run Layout 5, against the floorplan and the sign-off run.
+The models of release 1.0 fail this check on the database of run Layout 4,
+with 1,650 arcs better than sign-off at SS (up to 33.6 ps of input setup)
+and 1,876 at FF (up to 24.3 ps). On the views of run Layout 3 the check was
+also seen to fail on an abstract with one pin moved to the north edge, on
+the FF model given as the SS one, and on the committed SDC in place of a
+generated one.
 
 =====================================  ==========================================  ===================================
-Item                                   Run Layout 4                                Reference
+Item                                   Run Layout 5                                Reference
 =====================================  ==========================================  ===================================
 Abstract size                          193.75 um x 88.29 um                        frozen outline
 Signal pins                            317 west (159 M4, 158 M6), 160 east         pin plan, none north or south
                                        (80 M4, 80 M6)
 Supply pins                            18 VDD and 18 VSS straps on M9              floorplan
-``clk`` pin capacitance                16.28 fF at SS, 16.74 fF at FF              equal to sign-off's load on ``clk``
+``clk`` pin capacitance                16.32 fF at SS, 16.78 fF at FF              equal to sign-off's load on ``clk``
 Setup and hold WNS, mode SDCs alone    equal to sign-off within 0.001 ps in both   sign-off run
                                        modes at SS and FF
-Input setup, model against sign-off    up to 30.3 ps better at SS, 24.0 ps at FF   sign-off run
-Input hold, model against sign-off     up to 17.1 ps better at SS, 9.5 ps at FF    sign-off run
-Output setup, model against sign-off   up to 18.5 ps better at SS, 1.1 ps at FF    sign-off run
-Output hold, model against sign-off    0.8 ps worse at SS, 6.9 ps better at FF     sign-off run
+Port slacks, mode SDCs alone           equal to sign-off within 0.001 ps on every  sign-off run
+                                       path that sign-off lists
+Input setup and hold, 438 arcs each    at most 0.001 ps worse than sign-off, none  flat timing, held to sign-off
+                                       better, at SS and FF
+Clock to output, latest and earliest,  at most 0.001 ps worse than sign-off, none  flat timing, held to sign-off
+500 arcs each                          better, at SS and FF
 =====================================  ==========================================  ===================================
 
-The timing models are optimistic at the boundary by up to 30 ps, because
-``write_timing_model`` leaves out the 5% OCV derates and writes ideal clock
-edges. A parent that times the block through its Liberty views should keep
-that much margin on the block's ports, or time flat with the netlist and the
-SPEF. In mode ``shift`` the kit's clock-gate Liberty stops the rising edge
-through a gate whose test enable is held high, so OpenSTA leaves the gated
-registers untimed with the plain kit Liberty. The views and the view check
-read run-time copies of the flip-flop libraries without that condition, as
-sign-off does, and a parent timing mode ``shift`` must do the same.
+The 0.001 ps of pessimism is the rounding of the offsets that the fit adds,
+and it is the only pessimism that the models carry against sign-off.
+
+In mode ``shift`` the kit's clock-gate Liberty stops the rising edge through
+a gate whose test enable is held high, so OpenSTA leaves the gated registers
+untimed with the plain kit Liberty. Mode ``shift`` leaves ``scan_en`` free
+from release 1.1 on, so the condition no longer applies there, but a parent
+that holds ``scan_en`` high must read flip-flop libraries without it, as the
+views, the view check and sign-off do.
 
 2. Pin map
 ==========
@@ -100,7 +129,7 @@ sign-off does, and a parent timing mode ``shift`` must do the same.
 ---------------------------
 
 The block is a rectangle of 193.75 um x 88.29 um with its long axis from west
-to east (abstract of run Layout 4). The outline is frozen with the RTL
+to east (abstract of run Layout 5). The outline is frozen with the RTL
 (design specification, section 7.1). Run Layout 3 had a die 2 nm wider,
 because its width was still derived from the core at that time. Signal pins are on the west and east edges only.
 
@@ -117,7 +146,7 @@ of each group, and a group marked M4, M6 alternates between the two layers.
 -------------
 
 The west edge carries 317 pins at x = 0 to 0.240 um. The table lists them from
-north to south as they are in the abstract of run Layout 4.
+north to south as they are in the abstract of run Layout 5.
 
 =====================  ====  =========  ==========  ==========  ========
 Ports                  Pins  Direction  North y     South y     Layers
@@ -151,7 +180,7 @@ Ports                  Pins  Direction  North y     South y     Layers
 -------------
 
 The east edge carries 160 pins at x = 193.51 um to 193.75 um. The table
-lists them from north to south as they are in the abstract of run Layout 4.
+lists them from north to south as they are in the abstract of run Layout 5.
 
 ======================  ====  =========  ==========  ==========  ========
 Ports                   Pins  Direction  North y     South y     Layers
@@ -173,7 +202,7 @@ The supply pins are vertical straps on M9, 1.6 um wide, which run from
 y = 1.071 um to y = 87.219 um. Each rail has 18 straps at a pitch of 10.8 um,
 and each VSS strap lies 3.6 um west of a VDD strap, centre to centre. The
 table gives the first and last strap of each rail in the abstract of run
-Layout 4.
+Layout 5.
 
 =====  ======  ===================  =====================  ==========
 Net    Straps  First strap, x       Last strap, x          Pitch
@@ -219,7 +248,7 @@ which run horizontally across the vertical pins, or with bumps over the pins.
 The drop figures of section 3.3 assume that each M9 pin is held at the ideal
 supply along its whole length. Any drop in the parent grid down to the pins,
 including the drop along a pin between two parent vias, therefore counts
-against the parent's share. On the sign-off workload of run Layout 4 the block
+against the parent's share. On the sign-off workload of run Layout 5 the block
 draws 69.4 mW, about 99 mA at 0.70 V.
 
 3.3 Static IR drop
@@ -229,10 +258,10 @@ The specification's limit for the block is 3% of the supply per rail, which is
 21 mV at the typical corner (0.70 V). Sign-off analysed the drop at TT with
 the power of the simulated workload at 943 ps (69.4 mW, of which 53.1 mW in
 the register files) and an ideal supply over the 18 M9 pins of each rail. The
-table gives the result of run Layout 4.
+table gives the result of run Layout 5.
 
 =====  ===========  ================  ==================================================
-Rail   Limit        Run Layout 4      Worst point
+Rail   Limit        Run Layout 5      Worst point
 =====  ===========  ================  ==================================================
 VDD    3% (21 mV)   1.16% (8.14 mV)   tag-table register file, x 22.756 um, y 16.08 um
 VSS    3% (21 mV)   1.11% (7.76 mV)   tag-table register file, x 22.756 um, y 16.08 um
@@ -256,7 +285,7 @@ edge. Mode ``func`` defines ``core_clk`` on it with a period of 943 ps, and
 mode ``shift`` defines ``scan_clk`` with a period of 10 ns. Both carry 28 ps of
 setup and 8 ps of hold uncertainty. A clock tree inside the block drives the
 8,922 registers and the clock pins of the six register files from ``clk``,
-which presents 16.3 fF at SS and 16.7 fF at FF (run Layout 4, sign-off).
+which presents 16.3 fF at SS and 16.8 fF at FF (run Layout 5, sign-off).
 
 The port budgets of section 4.2 count from the mean clock arrival at the
 registers of the block, not from the ``clk`` pin. The constraints reference
@@ -268,7 +297,7 @@ the block then lines up with the parent registers at the other end of each
 interface. A difference that remains between the two arrivals comes out of the
 external delays of section 4.2.
 
-The table gives the clock figures of run Layout 4. The mean arrival is from
+The table gives the clock figures of run Layout 5. The mean arrival is from
 sign-off, which takes the arrival at each register midway between its early
 and late arrival, and it is the reference of the port budgets. The insertion
 delay, range, skew and register-file offset are from the clock report of the
@@ -278,15 +307,15 @@ the input of the ``BUFx2`` that the constraints assume drives ``clk``.
 =============================================  ===================  ===================
 Figure                                         SS                   FF
 =============================================  ===================  ===================
-Mean register arrival, reference of budgets    349.7 ps             198.5 ps
-Port registers (780) from that mean, at most   29.8 ps              26.5 ps
-Insertion delay, mean of 8,922 registers       374.9 ps             212.3 ps
-Earliest and latest register arrival           343.1 to 406.3 ps    188.7 to 241.2 ps
-Skew                                           63.2 ps              52.5 ps
-Register-file clock pins against registers     -8.1 ps              -7.3 ps
+Mean register arrival, reference of budgets    349.2 ps             198.3 ps
+Port registers (779) from that mean, at most   26.8 ps              24.0 ps
+Insertion delay, mean of 8,922 registers       374.5 ps             212.1 ps
+Earliest and latest register arrival           334.1 to 405.2 ps    186.0 to 238.2 ps
+Skew                                           71.1 ps              52.2 ps
+Register-file clock pins against registers     -9.7 ps              -9.1 ps
 =============================================  ===================  ===================
 
-The mean arrival is 252.0 ps at TT, and it is the same in both modes. The
+The mean arrival is 251.7 ps at TT, and it is the same in both modes. The
 Liberty views give the insertion delay from the ``clk`` pin, without a driver,
 as minimum and maximum clock tree path arcs, and the parent clock tree should
 be balanced on those arcs.
@@ -326,13 +355,14 @@ constraints of both modes. In mode ``shift`` all ports have a maximum delay of
 5,000 ps, half the 10 ns period, and a minimum delay of 0 ps, with the same
 drivers and loads.
 
-In the sign-off of run Layout 4 the closest input path (``pool_ready``) met
-setup with +8.7 ps at SS, and the closest output path (``req0_valid``) with
-+220.6 ps. Output hold was met with +41.4 ps at FF. Mode ``shift`` met setup
-with +4,491 ps at SS and hold with +9.9 ps at FF. Every input but ``clk`` and
-every output has a ``BUFx2`` (``scan_en`` a ``BUFx16f`` after repair) at its
-pin, so the input capacitance of a port and the drive of an output do not
-depend on the logic behind them.
+In the sign-off of run Layout 5 the closest input path (``pool_ready``) met
+setup with +14.5 ps at SS, and the closest output path (``req0_valid``) with
++222.9 ps. Output hold was met with +39.4 ps at FF. Mode ``shift`` met setup
+with +4,333 ps at SS, on the path from ``scan_en`` to a clock gate, and hold
+with +9.9 ps at FF. Every input but ``clk`` and every output has a ``BUFx2``
+(``scan_en`` a ``BUFx4`` ahead of its tree, section 6) at its pin, so the
+input capacitance of a port and the drive of an output do not depend on the
+logic behind them.
 
 5. Handshakes and reset
 =======================
@@ -433,7 +463,7 @@ the west edge to ``scan_out[i]`` on the east edge. All flip-flops are ASAP7
 ``SDFH`` scan flip-flops, whose only output is QN, and each stage of a chain
 therefore inverts. A pattern leaves a chain of odd length inverted and a chain
 of even length as it was shifted in. The register files are not on the chains.
-The table gives the chains of run Layout 4.
+The table gives the chains of run Layout 5.
 
 ================  =========  =============================
 Chains            Length     Pattern at ``scan_out``
@@ -447,33 +477,42 @@ The order of the flip-flops on each chain is given by the chain list that the
 flow writes with the clock tree (``scan_chains.txt``), one flip-flop per line
 from the ``scan_in`` side. The chains are stitched by clock leaf in eight
 horizontal strips, chain 0 at the north. On the final database of run
-Layout 4 the order trace of the scan shift check followed each chain of the
+Layout 5 the order trace of the scan shift check followed each chain of the
 netlist from ``scan_in`` to ``scan_out`` flip-flop by flip-flop as listed, and
 the shift simulation passed on all eight chains.
 
-Shift runs on ``scan_clk`` at 10 ns (100 MHz) with ``scan_en`` high. The
-register-file enables are held low while ``scan_en`` is high, and functional
-operation after shift begins with the reset of section 5.4.
+Shift runs on ``scan_clk`` at 10 ns (100 MHz) with ``scan_en`` high, and a
+capture cycle on the same clock with ``scan_en`` low.
 
-The constraints hold ``scan_en`` constant in each mode (0 in ``func``, 1 in
-``shift``), so neither mode times a change of it. The final database of run
-Layout 4 was timed again with the flow's extracted parasitics and the shift
-constraints without that case analysis. ``scan_en`` reaches the 8,922 scan flip-flops
-through a ``BUFx16f`` at the pin and a buffer tree that repair built. The
-table gives the result, counted from the ``scan_en`` pin.
+Mode ``func`` holds ``scan_en`` low. Mode ``shift`` leaves it free, so
+sign-off times a change of ``scan_en`` against the shift budget of 5 ns, with
+its paths to the ``SE`` pins of the 8,922 scan flip-flops and the 85 clock
+gates and to the six register-file enable gates (design specification,
+section 5.1). ``scan_en`` passes a ``BUFx4`` at its pin and a buffer tree that
+the placement stage builds by halving the loads across the longer side of
+their box, down to 128 leaves of 70 or 71 loads. The table gives the tree of
+run Layout 5 from ``make scan-enable``, with arrivals counted from the clock
+edge at which the change is launched and tree delays from the input of the
+pin's buffer.
 
 =========================================  ============  ============
 Figure                                     SS            FF
 =========================================  ============  ============
-Latest arrival at an ``SE`` pin            2,686 ps      2,024 ps
-Setup slack with 5,000 ps input delay      +2,120 ps     +2,850 ps
-Hold slack with 0 ps input delay           +24.3 ps      +7.7 ps
+Buffer levels from the pin to every load   4             4
+Tree delay to the latest ``SE`` pin        375.5 ps      291.8 ps
+Tree delay to the earliest ``SE`` pin      233.1 ps      143.5 ps
+Latest arrival, 5,000 ps input delay       5,774.3 ps    5,515.1 ps
+Earliest arrival, 0 ps input delay         574.3 ps      337.4 ps
+Setup slack from ``scan_en``               +4,329.6 ps   +4,536.0 ps
+Hold slack from ``scan_en``                +167.2 ps     +107.1 ps
 =========================================  ============  ============
 
-A change of ``scan_en`` must therefore reach the pin at least 2.9 ns before
-the next rising edge of ``clk``, counted at the block's mean clock arrival,
-and must not change before that clock arrival. A change at a falling edge of
-``scan_clk``, or while ``clk`` is stopped, meets both conditions.
+A change of ``scan_en`` must therefore reach the pin within the shift budget,
+at most 5 ns after the mean clock arrival of the block, and must not change
+before that clock arrival. A change at a falling edge of ``scan_clk``, or
+while ``clk`` is stopped, meets both conditions. The register-file enables
+are held low while ``scan_en`` is high, and functional operation after shift
+begins with the reset of section 5.4.
 
 7. Figures that rest on the register files' typical view
 ========================================================
@@ -524,8 +563,8 @@ than the 10% derate.
 =========================
 
 Inside the block, signals route on M2 to M7 and the clock on M4 to M7, and M8
-and M9 carry power only. The sign-off of run Layout 4 measured 265 mm of
-signal wire, 142 um of it on M7 and none above M7. The abstract obstructs M1
+and M9 carry power only. The sign-off of run Layout 5 measured 267 mm of
+signal wire, 99 um of it on M7 and none above M7. The abstract obstructs M1
 to M9 over the whole width of the block from y = 0.256 um to y = 87.233 um.
 The table gives what the parent may place over the block on each layer.
 

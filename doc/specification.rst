@@ -362,16 +362,19 @@ section 6.
 5.1 Clocks and modes
 --------------------
 
-The one clock enters at port ``clk``. The block has two modes, set by
-``scan_en``, and one clock definition per mode on the same port. The table
-gives the names used by the constraints and by the specification's limits.
+The one clock enters at port ``clk``. The block has two modes and one clock
+definition per mode on the same port. Mode ``func`` holds ``scan_en`` low.
+Mode ``shift`` covers test, in which a tester shifts and captures at
+``scan_clk`` and changes ``scan_en`` between the two, so ``scan_en`` is left
+free there. The table gives the names used by the constraints and by the
+specification's limits.
 
 =======================  ==================  ==========================================
 Item                     Name                Value
 =======================  ==================  ==========================================
 Level                    ``ebp``             flat
 Functional mode          ``func``            ``scan_en`` = 0
-Shift mode               ``shift``           ``scan_en`` = 1
+Shift mode               ``shift``           ``scan_en`` free, shift and capture
 Functional clock         ``core_clk``        943 ps on ``clk``, mode ``func``
 Shift clock              ``scan_clk``        10 ns on ``clk``, mode ``shift``
 Uncertainty              both clocks         setup 28 ps, hold 8 ps
@@ -382,6 +385,30 @@ Typical corner           ASAP7 TT            0.70 V, 25 C, power and IR drop
 
 There are no asynchronous clocks and no clock-domain crossings. Port budgets
 are derived in section 8.1.
+
+Before release 1.1 mode ``shift`` held ``scan_en`` high by case analysis, so
+that no mode timed a change of it. Leaving it free adds the paths in the
+table to mode ``shift``, all at the 10 ns of ``scan_clk`` with the shift port
+budget of 5 ns. Each is a path that a tester exercises. It drives every port
+with the shift budget, and the cycle that follows a change of ``scan_en`` is
+a capture or a shift cycle of the same clock.
+
+=====================================  =============================================================
+Paths added to mode ``shift``          Why the check is correct
+=====================================  =============================================================
+``scan_en`` to the ``SE`` pins of the  ``scan_en`` changes after the last shift edge and must settle
+8,922 scan flip-flops                  before the capture edge, and must not reach the flip-flops
+                                       before the hold time of the edge at which it changes
+``scan_en`` to the ``SE`` pins of the  the gates open with ``scan_en`` high, and the change must meet
+85 clock gates                         the gate's latch like any enable
+``scan_en`` to the six register-file   the enables are gated by ``scan_en`` (section 3), so a change
+enable gates                           reaches the register-file enable pins in one cycle
+Register to register through ``D``     the capture cycle runs the functional logic at ``scan_clk``
+Ports to registers and registers to    the tester applies and observes the functional ports in the
+ports                                  capture cycle, with the shift budget
+Gated clocks with functional enables   with ``scan_en`` low the gates follow their enables, and their
+                                       enable checks and gated registers are timed as in ``func``
+=====================================  =============================================================
 
 The clock tree is built on M5 and above from the LVT buffers, with the
 register-file clock pins on the register tree. The table gives its targets,
@@ -400,9 +427,9 @@ Skew                   80 ps       60 ps
 Macro offset           20 ps       20 ps
 =====================  ==========  ==========
 
-On the final database of run Layout 4, with its extraction, the clock report
-measured 374.9 ps of insertion, 63.2 ps of skew and a macro offset of
--8.1 ps at SS, and 212.3 ps, 52.5 ps and -7.3 ps at FF.
+On the final database of run Layout 5, with its extraction, the clock report
+measured 374.5 ps of insertion, 71.1 ps of skew and a macro offset of
+-9.7 ps at SS, and 212.1 ps, 52.2 ps and -9.1 ps at FF.
 
 5.2 Reset
 ---------
@@ -495,6 +522,21 @@ SLVT out.
 In shift mode the macro enables are held low (section 3). Functional
 operation after shift starts with a reset.
 
+``scan_en`` drives 9,013 loads: the ``SE`` pins of the 8,922 flip-flops and
+the 85 clock gates, and six inverters of the register-file enable gates. The
+placement stage buffers it by design before repair. The loads are halved
+across the longer side of their bounding box until each leaf holds at most
+72, which gives 128 leaves of 70 or 71 loads. A ``BUFx12f`` drives each leaf
+from the centre of its loads, a ``BUFx16f`` each group of 16 leaves (the
+first three halvings), and a ``BUFx16f`` root the eight groups, behind the
+``BUFx4`` at the pin. Every load is therefore four buffers from the pin.
+Before release 1.1 repair buffered the net for slew and load alone and strung
+19 ``BUFx24`` in a chain, 2.7 ns long at SS in run Layout 4. In run Layout 5
+the tree's delay from the pin buffer to the latest load was 375.5 ps at SS
+and 291.8 ps at FF. Mode ``shift`` times a change of ``scan_en`` (section
+5.1), and ``make scan-enable`` holds the tree's own delay to the limits of
+section 9.
+
 7. Floorplan
 ============
 
@@ -512,7 +554,7 @@ The RTL is frozen at commit 2205abb, and the outline above is frozen with it.
 Since the freeze the flow settings hold the die, the core, the band edges and
 the macro origins as fixed numbers, so that a later synthesis cannot move
 them, and the floorplan stage reports the starting utilization that they give
-on the current netlist (54.0% in run Layout 4). The floorplan check fails on
+on the current netlist (54.0% in runs Layout 4 and Layout 5). The floorplan check fails on
 any other die, core or macro origin. After the freeze, an RTL change needs a
 reason from a report, a review or a failing test.
 
@@ -540,11 +582,11 @@ pooling buffer and on to the drain. Its placement is not constrained. The lane
 channel of section 7.2 is sized without it, so the free area of the middle
 band outside the channel lies mostly in two strips about 65 um apart, west of
 the west macro column and east of the east column, and neither holds the bag
-tracker's 1,075 um2 alone. Placement spreads it freely. In run Layout 4
+tracker's 1,075 um2 alone. Placement spreads it freely. In run Layout 5
 its cells lay from x = 29.2 um to 134.6 um, with a standard deviation of
 26.4 um about x = 83.7 um, and its paths kept +95.9 ps after placement and
-+35.8 ps on the routed database with the flow's timer, against block WNS of
-+20.7 ps and +3.6 ps. No placement region is set for it, because none of its
++36.2 ps on the final database with the flow's timer, against block WNS of
++20.7 ps and +11.7 ps (Layout 4 gave +35.8 ps against +3.6 ps). No placement region is set for it, because none of its
 paths comes near the closest ones.
 
 7.2 Macro placement
@@ -666,9 +708,9 @@ from ``req0_ready`` into the tag tracker's in-flight map with 16.2 ps of slack
 Every input but the clock and every output has a buffer at its pin, so that
 the block's input capacitance and output drive do not depend on the logic
 behind them. The placement stage inserts them (``BUFx2`` in LVT, and a
-``BUFx4`` on ``scan_en``) before its repair, so that repair and the clock tree
-see them, and setup repair runs without buffer removal from then on so that
-they stay. Run Layout 4 placed 476 port buffers. In run Layout 3 the buffers
+``BUFx4`` on ``scan_en`` ahead of its tree, section 6) before its repair, so
+that repair and the clock tree see them, and setup repair runs without buffer removal from then on so that
+they stay. Runs Layout 4 and Layout 5 placed 476 port buffers. In run Layout 3 the buffers
 of the six handshake inputs were added by an ECO on the routed database, and
 cost 22 ps on placement estimates there.
 
@@ -758,8 +800,8 @@ area over that height, to the nearest whole site (3,548 sites of 0.054 um,
 and the die of 193.75 um x 88.29 um in section 7.1. The rounding leaves the
 die ratio at 2.19. The content does not include the tap, hold, clock-tree and
 repair cells that the flow adds after synthesis, so utilization rises through
-the flow (54.6% after placement and 57.2% after the clock tree in run
-Layout 4).
+the flow (54.2% after placement and 57.0% after the clock tree in run
+Layout 5).
 
 This derivation was made once, at the freeze. The flow settings now hold the
 die (193.75 um x 88.29 um), the core (1.08 um to 192.672 um by 1.08 um to
@@ -791,7 +833,7 @@ East     drain                                2,861 um2    61.51 um    54.0%    
 The band edges were sized so from the netlist of run Layout 2 and are fixed
 numbers in the flow settings since the freeze, and the floorplan stage reports
 the utilization at which each band starts on the current netlist (54.0% for
-every band in run Layout 4). Equal thirds of the same core would start the middle band near 73% and
+every band in runs Layout 4 and Layout 5). Equal thirds of the same core would start the middle band near 73% and
 the west band near 37%, and the growth from scan, clock tree and repair
 buffers would then fall mostly on the middle band.
 
@@ -849,19 +891,19 @@ size.
 Each stage of the flow may lose some setup WNS at SS in mode ``func`` to the
 next, and the flow is planned so that the losses of all stages fit in the
 slack that synthesis leaves. The margins are derived from what changes
-between the stages, and the table gives them with the losses of run Layout 4.
+between the stages, and the table gives them with the losses of run Layout 5.
 
 ================  ===========  ==========================================================  ================
-Stage             Margin       What the next stage adds                                    Layout 4 loss
+Stage             Margin       What the next stage adds                                    Layout 5 loss
 ================  ===========  ==========================================================  ================
 Synthesis         25 ps        ``SDFH`` scan flip-flops in place of the mapped flip-flops  11.9 ps
                                (about 18 ps of clock-to-output and setup on one path)
 Floorplan         30 ps        wire load of the placed netlist, partly recovered by        none
                                repair (3% of the period)
-Placement         20 ps        propagated clocks with about 60 ps of skew at SS, against   6.4 ps
+Placement         20 ps        propagated clocks with about 60 ps of skew at SS, against   6.1 ps
                                the ideal clock with its 28 ps uncertainty
-Clock tree        15 ps        global-route parasitics in place of placement estimates     0.1 ps
-Global route      15 ps        extracted parasitics of the routed wires                    10.6 ps
+Clock tree        15 ps        global-route parasitics in place of placement estimates     none
+Global route      15 ps        extracted parasitics of the routed wires                    13.6 ps
 Detailed route    10 ps        the ECO's repair of what the extraction of the routed       none
                                database still shows, if anything
 ECO               10 ps        the sign-off timer on the same extraction, one corner at    (sign-off)
@@ -869,14 +911,15 @@ ECO               10 ps        the sign-off timer on the same extraction, one co
 ================  ===========  ==========================================================  ================
 
 The margins add up to 125 ps, 13% of the 943 ps period. The losses of run
-Layout 4 up to sign-off are in the record Setup WNS per stage. Synthesis gives
+Layout 5 up to sign-off are in the record Setup WNS per stage. Synthesis gives
 +27.2 ps at SS with ideal clocks and no wires, so the plan relies on repair to
 win back most of each loss. Repair at placement, after the tree and at global
 route keeps the margin of its own stage as setup margin (20, 15 and 15 ps),
 so that the loss to the next stage is absorbed before it happens. In run
-Layout 4 that repair reached +20.7, +14.3 and +14.2 ps, detailed route ended
-at +3.6 ps, the ECO stages found nothing to repair, and sign-off measured
-+8.7 ps. The check ``make stage-margins`` reads every stage's summary and
+Layout 5 that repair reached +20.7, +14.6 and +15.5 ps, and detailed route
+ended at +1.9 ps, 13.6 ps below global route and inside its margin. The ECO
+repair found nothing to change on placement estimates, one Vt swap took the
+flow's timer to +11.7 ps, and sign-off measured +14.5 ps. The check ``make stage-margins`` reads every stage's summary and
 the sign-off report and fails when a loss exceeds its margin (section 9).
 
 9. Sign-off
@@ -913,11 +956,42 @@ Setup margin per stage           the setup WNS lost from each stage to the next,
                                  sign-off run, stays within the margin of section 8.8
 Layer RC correlation             with the committed layer RC fit that the flow reads,
                                  estimated and extracted delays of the worst 500 setup
-                                 paths agree within 10% for at least 90%
+                                 paths agree within 10% for at least 90%, each path's
+                                 delay counted from its launching clock pin or input port
+Scan enable tree                 the delay of the ``scan_en`` tree from its pin buffer to
+                                 any load is at most 600 ps at SS and 400 ps at FF
 Hand-off views                   the abstract's size, pin sides and layers follow the
-                                 floorplan, and the timing models and stand-alone mode
-                                 SDCs agree with the sign-off run
+                                 floorplan, the stand-alone mode SDCs agree with the
+                                 sign-off run, and no port arc of a timing model is
+                                 better than sign-off by more than 0.01 ps
 ===============================  ===========================================================
+
+The layer RC correlation leaves the launch clock out of each path's delay,
+because about a third of a path's arrival is clock and would dilute the error
+of the data path. The launch clock and the whole data arrival are reported
+beside the judged figure. To measure the check's sensitivity, the resistance
+or the capacitance of one layer was scaled in the estimate on the routed
+database of run Layout 4 (M3, M2 and M4 carry 90% of the signal wire). The
+table gives the smallest scale that failed the check.
+
+=====  ================  ===========
+Layer  Resistance        Capacitance
+=====  ================  ===========
+M2     10                1.75
+M3     4                 2
+M4     4                 2
+M5     not failed at 5   5
+M6     not failed at 5   5
+=====  ================  ===========
+
+No scale below 1, down to 0.33, failed the check, and an error that moves
+only the clock tree is not judged. A threefold M3 resistance gave 92.4%
+within 10%, so the sign-off faults scale M3 capacitance three times and M3
+resistance five times.
+
+The ``scan_en`` tree limits leave 224 ps at SS and 108 ps at FF over the
+designed tree of section 6 (run Layout 5) and fail the 19-level buffer chain that repair strung in run
+Layout 4 (2,682 ps at SS).
 
 Until the block signs off, each miss stands in ``signoff/pending`` with its
 figure and cause.
