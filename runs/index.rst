@@ -26,6 +26,7 @@ DRT 1                4        detailed route    +20.2 ps     0            +4.9 p
 Layout 2             4        global route      +5.4 ps      0            +15.0 ps    0           --        7,903.1      56,107       5d791db
 Layout 3             4        sign-off          +9.6 ps      0            +9.0 ps     0           0         7,817.0      53,138       b54b660
 Layout 4             4        sign-off          +8.7 ps      0            +9.9 ps     0           0         7,718.5      52,660       7506ae2
+Layout 5             4        sign-off          +14.5 ps     0            +9.9 ps     0           0         7,689.7      52,588       655f066
 ===================  =======  ================  ===========  ===========  ==========  ==========  ========  ===========  ===========  =========
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
@@ -34,9 +35,10 @@ runs of LANES = 8 were trials that decided the lane count and the macro clock
 connection. They were made from working files before those files were first
 committed, so they name no commit, and their databases were not kept.
 Layout 2 was stopped in detailed routing when the grid was changed (run record
-Grid 1). The Layout 3 and Layout 4 rows give the sign-off run after the ECO
+Grid 1). The Layout 3 to Layout 5 rows give the sign-off run after the ECO
 stages, with placed cells counted as sign-off counts them (no taps, end caps
-or fill). Layout 4 is the layout of release 1.0.
+or fill). Layout 4 is the layout of release 1.0, and Layout 5 that of
+release 1.1.
 
 2. Records
 ==========
@@ -59,8 +61,9 @@ Record                                  Subject
 ``own_checks.rst``                      the project's own checks on good and bad inputs
 ``layout_third.rst``                    the frozen RTL to GDS, the ECO stages and the sign-off run
 ``layout_fourth.rst``                   port buffers at placement, repair margins, the clean-clone sign-off
+``layout_fifth.rst``                    the ``scan_en`` tree, timing views held to sign-off, release 1.1
 ``stage_margins.rst``                   setup WNS of every stage against its margin (generated)
 ``signoff.csv``                         the sign-off run's main figures (written by ``signoff run --record``)
-``route.png``                           the routed layout of Layout 4, streamed from the final GDS
+``route.png``                           the routed layout of Layout 5, streamed from the final GDS
 ``place.png``                           the placed design of Layout 4
 ======================================  ==================================================================
