@@ -61,7 +61,7 @@ corner, with one corner loaded in each. ``write_timing_model`` first writes a
 model from the routed database with its SPEF and the ``func`` constraints of
 the corner, less their driving cells. That model leaves out the 5% OCV
 derates and takes ideal clock edges at the pins, which made the models of
-release 1.0 up to 30 ps optimistic at the ports. A second session therefore
+release 1.0 up to 33.6 ps optimistic at the ports. A second session therefore
 times the flat netlist with the SPEF and the whole ``func`` SDC of the corner,
 as sign-off does, and records the worst slack of every port for each edge. A
 third session places the written model in a one-instance wrapper under the

@@ -10,78 +10,88 @@ cells and six register-file macros.
 
 ![Routed layout, 193.75 um x 88.29 um](runs/route.png)
 
-The picture shows the routed block of release 1.0 (run record Layout 4,
+The picture shows the routed block of release 1.1 (run record Layout 5,
 metals M1 to M9 from the final GDS): the index queue and the tag table on the
 west side, the four pooling macros in two columns facing the lane channel in
 the middle, the drain in the east band, and the M7 to M9 power mesh over the
 whole core.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 46e48a4 (tag `v1.0`), and the commit after it only
-names it here. Its layout is run Layout 4, made
-from a fresh clone with an empty build folder by `make layout` and then
-`make signoff RECORD=1`, with `THREADS=8`, from the flow of commit 7506ae2 and
-the checks of commit ab24cb5. Later commits change documents, run records
-and three report scripts (the clock report now reads the final SPEF, the
-unit spread groups clock buffers at the top level, and two generated records
-are worded better), and those reports were run again on the same database.
-`signoff run signoff/ebp.toml` on the final database and GDS ended
+Release 1.1 is tag `v1.1`. Its layout is run Layout 5, made from a fresh clone with an
+empty build folder by `make layout` and then `make signoff RECORD=1` and
+`make release`, with `THREADS=8`. The layout ran from commit 9bec4b0. Make
+was stopped in the ECO stage and went on from there with the scripts of
+commit 655f066, which is also the commit of the sign-off and the checks (run
+record Layout 5, section 1). Later commits change documents and run records
+only. `signoff run signoff/ebp.toml` on the final database and GDS ended
 `SIGNOFF PASS`, and `signoff run signoff/ebp.toml --release` (`make
 release`) on the same database ended `SIGNOFF PASS` with nothing open.
 `signoff/pending` is empty. The table gives each target against the result
-of run Layout 4.
+of run Layout 5.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, func, 943 ps | slack >= 0 with 5% OCV and 28 ps uncertainty | +8.7 ps (FF +199.5 ps) | sign-off |
-| Hold at FF, func | slack >= 0 with 8 ps uncertainty | +9.9 ps (SS +34.0 ps) | sign-off |
-| Shift mode, 10 ns | slack >= 0 | setup +4,491 ps, hold +9.9 ps | sign-off |
-| Setup margin per stage | each stage's loss within its margin | every stage within; placement +20.7 ps, global route +14.2 ps, detailed route +3.6 ps (flow timer), sign-off +8.7 ps | `runs/stage_margins.rst` |
-| Estimated against extracted delay | within 10% for 90% of the worst 500 paths | 500 of 500 with the committed layer RC fit, largest +6.7% | `make rc-fit`; `runs/rc_fit.rst` |
+| Setup at SS, func, 943 ps | slack >= 0 with 5% OCV and 28 ps uncertainty | +14.5 ps (FF +200.2 ps) | sign-off |
+| Hold at FF, func | slack >= 0 with 8 ps uncertainty | +9.9 ps (SS +34.1 ps) | sign-off |
+| Shift mode, 10 ns, `scan_en` timed | slack >= 0 with the 5 ns port budget | setup +4,333 ps (from `scan_en`), hold +9.9 ps | sign-off |
+| `scan_en` tree | designed tree; delay at most 600 ps at SS, 400 ps at FF | 4 levels, 138 buffers; 375.5 ps at SS, 291.8 ps at FF | `make scan-enable` |
+| Setup margin per stage | each stage's loss within its margin | every stage within; placement +20.7 ps, global route +15.5 ps, detailed route +1.9 ps (flow timer), sign-off +14.5 ps | `runs/stage_margins.rst` |
+| Estimated against extracted delay | within 10% for 90% of the worst 500 paths | 500 of 500 path delays (launch clock excluded) with the committed layer RC fit, largest +9.98% | `make rc-fit`; `runs/rc_fit.rst` |
 | Static IR drop | at most 3% per rail | 1.16% (8.1 mV) at 69.4 mW of workload power | sign-off |
-| Routing | M2 to M7 for signals, no violation | 265 mm of wire, 142 um on M7, none above; 0 router and 0 DRC violations; LVS pass | sign-off |
+| Routing | M2 to M7 for signals, no violation | 267 mm of wire, 99 um on M7, none above; 0 router and 0 DRC violations; LVS pass | sign-off |
 | Throughput | 64/LANES + 1 cycles a row | 17 cycles at LANES = 4 (goal `row_cycles_over_plan` = 0) | sign-off bench |
 | Latency, last row beat in to first pooled beat out | at most 17 cycles | 4 cycles | sign-off bench |
 | Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | 12 runs, also on both netlists; 99.66% and 99.14%; 90% and 95% | sign-off |
-| Project faults | each fails its check | 11 of 11 (9 in every run, 2 at a release) | sign-off, `--release` |
-| Placed cells | about 50,000 | 52,660 (without taps, end caps and fill); 50,250 synthesized | sign-off |
+| Project faults | each fails its check | 12 of 12 (9 in every run, 3 at a release) | sign-off, `--release` |
+| Placed cells | about 50,000 | 52,588 (without taps, end caps and fill); 50,250 synthesized | sign-off |
 | Outline | die 17,000 to 17,110 um2, ratio 2.15 to 2.25; 54% starting utilization | 193.75 um x 88.29 um (17,106 um2, 2.19), 54.0% | sign-off goals, floorplan check |
 | SLVT share | at most 32% of cells | 0% (the Vt list is LVT and RVT) | own check |
-| Clock tree | design targets of the specification, section 5.1 | 375 ps insertion, 63 ps skew at SS; 212 ps, 53 ps at FF | own clock report |
+| Clock tree | design targets of the specification, section 5.1 | 374.5 ps insertion, 71.1 ps skew at SS; 212.1 ps, 52.2 ps at FF | own clock report |
 | Scan | eight chains, order as listed, shift through every chain | 8 chains of 1,115 and 1,116 flops, traced and shifted | own check |
 | Four-state simulation | no control output unknown after reset | passes | own check |
-| Hand-off views | abstract, models and mode SDCs agree with the floorplan and sign-off | pass; SDCs alone give sign-off's WNS to 0.001 ps | `make view-check` |
+| Hand-off views | abstract and mode SDCs agree with the floorplan and sign-off; no model arc better than sign-off | pass; every port arc of both models at most 0.001 ps worse than sign-off and none better | `make view-check` |
+
+Release 1.0 is commit 46e48a4 (tag `v1.0`, run Layout 4), and nothing in it
+was changed.
 
 ## Closed and open
 
-Closed in this release (run record Layout 4 gives the details):
+Closed in this release (run record Layout 5 gives the details):
 
-- Port buffers are inserted at placement, before repair, and the ECO stages
-  on the routed database found nothing to repair.
-- Repair at placement, after the tree and at global route keeps the setup
-  margin of its stage.
-- The die, core, band edges and macro origins are fixed numbers in the flow
-  settings.
-- `make signoff` writes only under `build/`.
-- The scan check traces the chain order in the netlist.
-- Design review finding DR-17 (bag tracker placement) is closed by
-  measurement.
-- The hand-off views include stand-alone mode SDCs and are checked against
-  the sign-off run.
-- The project's own faults are planted by sign-off.
+- The timing models are fitted to the flat timing of the routed database and
+  are nowhere better than sign-off. The view check compares every port arc
+  and fails on the models of release 1.0 (1,650 arcs better than sign-off at
+  SS, up to 33.6 ps).
+- Mode `shift` leaves `scan_en` free, so sign-off times a change of it
+  against the shift budget, together with the capture paths at `scan_clk`.
+- The placement stage builds the `scan_en` tree by design (four buffer
+  levels, 375.5 ps at SS) in place of the 19-buffer chain (2.7 ns) that
+  repair made.
+- The layer RC correlation judges each path's own delay, without the launch
+  clock. Its sensitivity to one layer's resistance and capacitance is
+  measured, and a resistance fault is kept beside the capacitance fault.
+- The ECO stage keeps the routed wires when its repair changes nothing, and
+  the final stage renames nets that share an instance's name, which the SPEF
+  reader had dropped nodes of.
 
-Open, and written down in run record Layout 4 (section 7) and the
+Open, and written down in run record Layout 5 (section 7) and the
 integration notes:
 
-- The Liberty views are up to 30 ps optimistic at the ports against
-  sign-off, because the model writer leaves out the OCV derates. A parent
-  should keep that margin or time flat with the netlist and the SPEF.
-- Neither mode times a change of `scan_en`. Timed on its own, it needs 2.9 ns
-  before a clock edge at SS.
-- The layer RC correlation judges data arrival with the launch clock, which
-  hides a wrong wire resistance. The committed fit is from an earlier routed
-  database (DRT 1).
+- The timing models are exact with the drivers, loads and 5% derates of the
+  mode SDCs, cover mode `func` only, and their two-arc outputs were read in
+  OpenSTA only. A parent timing mode `shift` must time the block flat.
+- The layer RC correlation does not judge the clock, and catches one layer's
+  resistance only from four times (M3, M4) and capacitance from 1.75 to
+  twice (M2 to M4). No estimate below the extraction, down to a third, fails
+  it. The committed fit is from an earlier routed database (DRT 1).
+- The placement stage still names each `scan_en` tree buffer and its net
+  alike. The final stage renames the nets, but the flow's own timer in the
+  route and ECO stages read those nets with nodes dropped (they are constant
+  in mode `func`). The ECO summary gives placement estimates when repair
+  changes nothing.
+- The scan order check passes through inverters, so only the shift parity
+  would catch an inverter added to a chain.
 - Make decides by dates, so only a clean checkout is sure to rebuild
   everything.
 - Figures that rest on the register files' typical-only view (their timing,
@@ -101,7 +111,7 @@ designers.
 | `ebp.lef` | abstract: outline, signal pins on M4 and M6, supply pins on M9 |
 | `ebp.v` | flat gate-level netlist with the scan chains |
 | `ebp.spef` | parasitics extracted as sign-off extracts them, one set for every corner |
-| `ebp_slow.lib`, `ebp_fast.lib` | timing models at SS and FF from the routed database with its parasitics and the `func` constraints |
+| `ebp_slow.lib`, `ebp_fast.lib` | timing models of mode `func` at SS and FF, written from the routed database and fitted to its flat timing, so that no port arc is better than sign-off |
 | `ebp_func.sdc`, `ebp_shift.sdc` | stand-alone constraints of each mode at SS, port budgets as numbers |
 | `ebp_func_fast.sdc`, `ebp_shift_fast.sdc` | the same at FF |
 
@@ -114,9 +124,9 @@ OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout and the installed
 `signoff run signoff/ebp.toml` signs the block off. The project's own scripts
 cover only what that command does not measure: the scan chain order and shift
 through every chain, a four-state simulation after reset, the SLVT share, the
-floorplan and scan targets, clock insertion delay and skew, the setup WNS of
-every stage against its margin, the layer RC correlation and the hand-off
-views.
+floorplan and scan targets, clock insertion delay and skew, the `scan_en`
+tree, the setup WNS of every stage against its margin, the layer RC
+correlation and the hand-off views.
 
 ## Test command
 
@@ -156,7 +166,8 @@ placed database, and `signoff run --early` on it. It ends with a line
 | `make views`, `make view-check` | the hand-off views, and their check against the sign-off run |
 | `make signoff` | the layout, the views, `signoff run` and every own check, each run whatever the others gave |
 | `make release` | `signoff run --release`, with the slow faults |
-| `make checks` | scan chain order and shift, four-state simulation, SLVT share, layer RC correlation, stage margins |
+| `make checks` | scan chain order and shift, `scan_en` tree, four-state simulation, SLVT share, layer RC correlation, stage margins |
+| `make scan-enable` | levels, buffers and arrivals of the `scan_en` tree at SS and FF, against its delay limits |
 | `make bench`, `make mutants` | `signoff run` of the bench, with coverage and mutants |
 | `make early` | `signoff run --early` on the placed database |
 | `make records`, `make rc-fit-refresh` | copy the last run's tables into `runs/`; fit the layer RC again and put it into the flow |
@@ -166,5 +177,5 @@ under `build/`, and `RECORD=1` adds the renewal of `runs/signoff.csv` for a
 commit of its own. Make decides what to rebuild by file dates, not by
 content, so a stage is redone when one of its inputs is newer than its
 result. Only a clean checkout with an empty `build/` is sure to rebuild
-everything from the committed files, and the figures of release 1.0 come
+everything from the committed files, and the figures of release 1.1 come
 from such a run.
