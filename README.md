@@ -18,7 +18,8 @@ whole core.
 
 ## Release 1.1
 
-Release 1.1 is tag `v1.1`. Its layout is run Layout 5, made from a fresh clone with an
+Release 1.1 is commit 16f79a7 (tag `v1.1`), and the commit after it only
+names it here. Its layout is run Layout 5, made from a fresh clone with an
 empty build folder by `make layout` and then `make signoff RECORD=1` and
 `make release`, with `THREADS=8`. The layout ran from commit 9bec4b0. Make
 was stopped in the ECO stage and went on from there with the scripts of
