@@ -18,10 +18,15 @@ beat) were reviewed in the same way, against the requirements and the plan
 alone, and the review found the four faults DR-15 to DR-18. Each was then
 checked against the RTL, the macro LEF and the flow. In every case only the
 documents were wrong, and they were corrected to state what the design does.
-DR-17 was closed by the measurements of run Layout 4. The table lists each finding with its failing case,
-severity, fix and the test or run that covers it. Bench runs are named by
-their plusargs, and runs of the flow by their run record. Checks without a
-recorded run yet are marked as planned.
+DR-17 was closed by the measurements of run Layout 4. The plan of ECO 1 was
+reviewed in the same way, against the requirements, the design specification
+and the interface specification alone, before the ECO was run on the
+database, and the review found the ten faults DR-19 to DR-28. A first trial of
+that plan on the database of run Layout 5 then confirmed DR-22, so the method
+of ECO 1 was changed, and the documents state the new method. The table
+lists each finding with its failing case, severity, fix and the test or run
+that covers it. Bench runs are named by their plusargs, and runs of the flow
+by their run record. Checks without a recorded run yet are marked as planned.
 
 .. list-table::
    :header-rows: 1
@@ -285,3 +290,111 @@ recorded run yet are marked as planned.
        long side and gives both sizes.
      - Floorplan check on Placement 1 (every macro with its pins towards its
        logic)
+   * - DR-19
+     - The plan left the ceilings of ``cells_removed`` and
+       ``nets_rerouted`` open, to be set from the figures of the ECO run
+       itself. An ECO that removed or routed far more than the change needs
+       could then not fail either goal.
+     - high
+     - Both ceilings are derived from the method and fixed in the ECO 1
+       sign-off configuration before its release run (design specification,
+       section 10.6).
+     - Figures of the ECO 1 sign-off on trial C: 0 cells removed (ceiling
+       0), 496 nets rerouted (ceiling 750). The goals themselves are judged
+       in run ECO 1 (planned)
+   * - DR-20
+     - The comparison kept the frozen clock tree, but the 16 spread
+       flip-flops are new sinks on the descriptors' gated clocks, and no kind
+       of exception allowed them, so a correct ECO failed the frozen check.
+       The exceptions were also to be listed by name before the ECO had
+       named any cell.
+     - medium
+     - The spread flip-flops are excepted by their name pattern, with
+       their reason (design specification, section 10.8). A first exception
+       list that also named the added cells and the displaced fill failed
+       the check, because the comparison counts neither as a change.
+     - Frozen check of the ECO 1 sign-off on trial C: the clock tree
+       allowed 16 changes, every other item passed once the list held only
+       the spread flip-flops (run record ECO 1 trials)
+   * - DR-21
+     - The new cells are placed where fill stood, and the plan did not say
+       whether that fill counts as moved, added or removed. ``cells_moved``
+       at 0 and the exceptions could then not be judged.
+     - medium
+     - All fill is taken out for the ECO. Every fill cell that no new cell
+       covers goes back under its own name and place, the displaced fill is
+       listed by name, and new fill is named ``ECO1_FILLER_*`` (design
+       specification, sections 10.5 and 10.8).
+     - Frozen check of the ECO 1 sign-off on trial C: placement kept, 0
+       cells moved, 137 fill cells displaced and not counted
+   * - DR-22
+     - The setup margin had no basis. The plan put a resynthesized cone of
+       about 200 cells on the head record's path without repair, and argued
+       from a path slack of an older run. The first trial of ECO 1 confirmed
+       the fault with -179.3 ps of setup at the flow's timer after
+       extraction.
+     - medium
+     - The select is a module of its own behind the frozen port net, and the
+       frozen, repaired logic is kept. The margin is judged against the path
+       slacks through the port bit on the database of run Layout 5, and
+       repair may change only the new cells (design specification,
+       sections 10.2, 10.3 and 10.7).
+     - Sign-off setup of trial C: +2.8 ps at SS, a loss of 11.7 ps against
+       the 10 ps margin, which is open (run record ECO 1 trials)
+   * - DR-23
+     - The spread flip-flops' data inputs are new short paths from the head
+       record, and the resynthesized cones were to replace cones whose hold
+       the frozen flow had repaired, with no hold repair after them.
+     - medium
+     - The frozen cones are kept, and hold is judged on the ECO database at
+       SS and FF in both modes (design specification, section 10.7).
+     - Sign-off hold of trial C: +2.2 ps at FF and +17.9 ps at SS in both
+       modes
+   * - DR-24
+     - The new scan links could cross clock leaves with no hold repair, and
+       two spread flip-flops per chain can force a link away from any
+       flip-flop of its own descriptor's clock.
+     - medium
+     - Delay buffers go ahead of each scan input that misses hold, and the
+       scan shift simulation runs on the ECO netlist (design specification,
+       section 10.4). In the trial of the final method such links had down
+       to -25.8 ps of hold before the buffers.
+     - Trial C: 7 delay buffers, sign-off hold in mode ``shift`` +2.2 ps at
+       FF, and the scan shift check on its database passed
+   * - DR-25
+     - Equivalence was to be proved only against the resynthesized netlist,
+       so a fault of the resynthesis would reach the database unseen.
+     - medium
+     - The ECO 1 sign-off also runs its rtl check of the final netlist
+       against the patched RTL, which is the design of its configuration,
+       and the testbench runs on both netlists.
+     - The rtl and equivalence checks of the ECO 1 sign-off passed on trial
+       C. The gate-level bench runs are judged in run ECO 1 (planned)
+   * - DR-26
+     - No bench run resets the block with spread set or makes an access in
+       the first cycle after reset, so a spread bit that reset does not clear
+       would send the odd rows of an unconfigured table to port 1 unseen.
+     - medium
+     - New bench runs reset the block with spread set in every descriptor
+       and make an access in the first cycle after reset (design
+       specification, section 10.4).
+     - ``test=spread+spreadtoggle+spreadstall+spreadreset``
+   * - DR-27
+     - A spread table requests its odd rows on the other port, which a
+       fabric that maps each table to one request port cannot serve.
+     - low
+     - The interface specification (section 4) and the integration notes
+       (section 5.2, rule 6) require every address of such a table to be
+       served on both request ports.
+     - Rule for the parent, not tested in the block
+   * - DR-28
+     - The wording disagreed with the design. The design specification
+       called the select one XOR where it is an AND and an XOR, and gave the
+       8,922 ``SE`` loads and 9,013 ``scan_en`` loads of release 1.1 in
+       sections 5.1 and 6 with no release named. Its margin table had no
+       hold row at SS. The interface specification (sections 3 and 9) still
+       called the port field the request port for the table's rows.
+     - low
+     - The texts are corrected (design specification, sections 5.1, 6,
+       10.3 and 10.7, and interface specification, sections 3 and 9).
+     - Documents only

@@ -13,10 +13,12 @@ interaction engine on its east edge. It is one flat ASAP7 block with one clock
 input, six register-file macros and full scan.
 
 The figures in these notes are from run Layout 5, the layout of release 1.1,
-whose final database and GDS were signed off. The hand-off views are built by
-``make views`` from the final routed database, each timing view in an
-OpenROAD session of its own, because with several corners loaded the fast
-view gets the slow delays. The table lists them.
+whose final database and GDS were signed off. Release 1.2 adds ECO 1 to it,
+and section 9 gives what that changes for the parent. The hand-off views are
+built by ``make views`` from the final routed database of the release (the
+ECO 1 database for release 1.2, ``HANDOFF=ebp`` for that of release 1.1),
+each timing view in an OpenROAD session of its own, because with several
+corners loaded the fast view gets the slow delays. The table lists them.
 
 ======================  ======================================================
 View                    Content
@@ -373,16 +375,19 @@ logic behind them.
 The sequencer drives index and configuration records in the formats of the
 interface specification, section 3. The index records of one bag are
 contiguous among the index records and carry one sample and one table.
-Reserved bits are driven as 0. A table that has not been configured since
-reset reads every row at address 0 on request port 0.
+Reserved bits are driven as 0. Bit 57 of a configuration record is reserved
+up to release 1.1 and is the spread bit from release 1.2. A sequencer that
+drives it as 0 sees the behaviour of release 1.1. A table that has not been
+configured since reset reads every row at address 0 on request port 0.
 
 5.2 Memory fabric
 -----------------
 
 The fabric must meet the rules below on both request and return port pairs.
-Rule 3 is the tag rule of design review finding DR-12 and rule 5 the
-return-port rule of finding DR-14. The cycle-level behaviour at the ports is
-given in the interface specification, sections 4, 5 and 11.
+Rule 3 is the tag rule of design review finding DR-12, rule 5 the
+return-port rule of finding DR-14, and rule 6, new in release 1.2, the rule
+of finding DR-27. The cycle-level behaviour at the ports is given in the
+interface specification, sections 4, 5 and 11.
 
 1. Exactly one row is returned for each request that transfers, as nine beats
    on one return port, header first, with the request's tag on every beat.
@@ -403,6 +408,10 @@ given in the interface specification, sections 4, 5 and 11.
    that port's ready stays low indefinitely. A single response queue that
    serves both return ports does not meet this rule and can deadlock the
    block.
+6. Every address of a table is served on both request ports. From
+   release 1.2 a table with spread = 1 requests its even rows on one port and
+   its odd rows on the other (interface specification, section 4), so a
+   fabric that maps each table to one request port does not meet this rule.
 
 Requests carry 40-bit byte addresses on 8-byte boundaries, so
 ``req0_addr[2:0]`` and ``req1_addr[2:0]`` are constant 0. The block makes no
@@ -486,9 +495,9 @@ capture cycle on the same clock with ``scan_en`` low.
 
 Mode ``func`` holds ``scan_en`` low. Mode ``shift`` leaves it free, so
 sign-off times a change of ``scan_en`` against the shift budget of 5 ns, with
-its paths to the ``SE`` pins of the 8,922 scan flip-flops and the 85 clock
-gates and to the six register-file enable gates (design specification,
-section 5.1). ``scan_en`` passes a ``BUFx4`` at its pin and a buffer tree that
+its paths to the ``SE`` pins of the scan flip-flops (8,922 in run Layout 5,
+8,938 in release 1.2) and the 85 clock gates and to the six register-file
+enable gates (design specification, section 5.1). ``scan_en`` passes a ``BUFx4`` at its pin and a buffer tree that
 the placement stage builds by halving the loads across the longer side of
 their box, down to 128 leaves of 70 or 71 loads. The table gives the tree of
 run Layout 5 from ``make scan-enable``, with arrivals counted from the clock
@@ -582,3 +591,56 @@ horizontally, at the west and east edges. The block was extracted and signed
 off with nothing above M9. Parent signals that cross it on the Pad layer
 therefore add coupling that the SPEF and the sign-off of the block do not
 include.
+
+9. Release 1.2
+==============
+
+Release 1.2 is release 1.1 with ECO 1, spread tables (design specification,
+section 10). The ECO is made on the routed final database of run Layout 5,
+which keeps its outline, pins, placement, clock tree and power grid, and it
+adds 16 flip-flops and their logic in the request steering. The table gives
+what changes for the parent.
+
+==============================  =================================  =================================
+Item                            Release 1.1 (run Layout 5)         Release 1.2 (ECO 1)
+==============================  =================================  =================================
+Configuration record, bit 57    reserved, driven 0                 ``spread`` (interface
+                                                                   specification, section 3)
+Request port of a row           the descriptor's port              port XOR (spread AND row[0])
+Ports, pins and pin order       section 2                          unchanged
+Abstract outline and pins       193.75 um x 88.29 um, section 2    unchanged
+Supply pins and grid            section 3                          unchanged
+Scan flip-flops                 8,922                              8,938
+Scan chain lengths              1,115 and 1,116                    1,117 and 1,118, each with the
+                                                                   parity of release 1.1
+Fabric rules                    rules 1 to 5 of section 5.2        rules 1 to 6 of section 5.2
+==============================  =================================  =================================
+
+A sequencer that drives bit 57 of every configuration record as 0 sees the
+behaviour of release 1.1, and a fabric that meets rules 1 to 5 needs rule 6
+only for tables with spread = 1. The pattern at each ``scan_out`` keeps its
+inversion, because every chain keeps the parity of its length.
+
+The timing models and every other hand-off view of release 1.2 are written by
+``make views`` from the ECO 1 database, and ``make view-check`` compares them
+with the sign-off of ECO 1. The ECO was developed on a copy of the run
+Layout 5 database, and run ECO 1, which makes the release views from a clean
+checkout, has not been made yet. The table gives the sign-off figures of the
+last trial (trial C, run record ECO 1 trials) beside those of run Layout 5.
+Views were not written from trial C.
+
+============================================  ===================  ===========================
+Figure                                        Run Layout 5         ECO 1, trial C
+============================================  ===================  ===========================
+Setup WNS, ``func``, SS                       +14.5 ps             +2.8 ps
+Hold WNS, both modes, FF                      +9.9 ps              +2.2 ps
+Hold WNS, ``func``, SS                        +34.1 ps             +17.9 ps
+Clock latency and skew, SS                    349 ps, 67 ps        350 ps, 67 ps
+Port skew, larger of the two modes            38.1 ps              38.1 ps
+View check, port arcs better than sign-off    none                 not run
+============================================  ===================  ===========================
+
+The mean register arrival is the reference of the port budgets (section 4.1),
+so the numbers written into the mode SDCs follow it. The other figures of
+these notes, the power and IR drop of section 3 among them, are those of run
+Layout 5 and are labelled so.

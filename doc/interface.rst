@@ -100,11 +100,18 @@ Bits     Field        Description
 =======  ===========  =======================================================
 63       kind         1
 62:59    table        descriptor to rewrite, 0 to 15
-58       port         request port for the table's rows, 0 or 1
-57:56    reserved     ignored, driven 0
+58       port         request port, 0 or 1, of every row of the table with
+                      spread = 0 and of its even rows with spread = 1
+57       spread       1 to spread the table's rows over both request ports
+                      by bit 0 of the row (section 4)
+56       reserved     ignored, driven 0
 55:40    stride       row stride in bytes, bits [42:40] read as 0
 39:0     base         base address in bytes, bits [2:0] read as 0
 =======  ===========  =======================================================
+
+The field spread is new in release 1.2. Up to release 1.1 bit 57 was
+reserved, so a sequencer that drives it as 0 sees the behaviour of
+release 1.1.
 
 A bag is the run of index records from the first index record after a bag end
 (or after reset) up to and including the next index record with bag end set.
@@ -121,11 +128,28 @@ row starts on an 8-byte boundary and bits [2:0] of ``req0_addr`` and
 4. Memory requests
 ==================
 
-Each index record becomes one request for one row, issued on the port that
-the table's descriptor names, with the row address and a tag. The block issues
-at most one request every two cycles over both ports, in stream order. Each
-request port holds up to two requests, in its output register and a skid
-register behind it, and a request waits there until it transfers.
+Each index record becomes one request for one row, with the row address and
+a tag. The request port p of the record is computed from the port and spread
+fields of its table's descriptor, as it stands for that record
+(section 11.3), and from bit 0 of the record's row field, which is bit 0 of
+``idx_data``:
+
+    p = port XOR (spread AND row[0])
+
+With spread = 0 every row of the table is requested on the port that the
+descriptor names. With spread = 1 the even rows are requested on that port
+and the odd rows on the other. The port has no effect on the row address or
+on the tag. Release 1.2 adds the spread term. In release 1.1 p is the
+descriptor's port alone, which is the case spread = 0.
+
+The rows of a table with spread = 1 are requested on both ports, so the fabric
+must serve every address of such a table on both request ports (integration
+notes, section 5.2).
+
+The block issues at most one request every two cycles over both ports, in
+stream order. Each request port holds up to two requests, in its output
+register and a skid register behind it, and a request waits there until it
+transfers.
 
 Tags 0 to 63 are common to both request ports. A tag is allocated from the
 issue of its request until the return arbiter takes the last data beat of its
@@ -238,10 +262,15 @@ Field        Bits   Reset value  Use
 ===========  =====  ===========  ===================================================
 base         40     0            byte address of row 0, bits [2:0] read as 0
 stride       16     0            bytes from one row to the next, bits [2:0] read as 0
-port         1      0            request port for the table's rows
+port         1      0            request port of every row with spread = 0, and of
+                                 the even rows with spread = 1 (section 4)
+spread       1      0            1 to request the odd rows on the other port
+                                 (section 4), new in release 1.2
 ===========  =====  ===========  ===================================================
 
-A table never configured since reset therefore reads every row at address 0
+A configuration record writes all four fields of its table's descriptor at
+once, so a record with spread = 0 ends the spreading of its table. A table
+never configured since reset therefore reads every row at address 0
 on port 0. The table below gives the other state that is visible at the ports
 and its value after reset.
 
@@ -308,10 +337,11 @@ Requests are issued in stream order, at most one every two cycles over both
 ports, and leave each port in stream order. Between the two ports no order is
 kept at the boundary, so a request on one port can transfer before an earlier
 request held on the other. A request counts against its port from its issue
-until it transfers, and the steering stalls at the queue head while the head
-record's port has two requests counted, so a stalled port also holds back
-records for the other port behind it. The choice of tag and of bag slot is
-free.
+until it transfers. The steering stalls at the queue head while the head
+record's port p, computed as in section 4, has two requests counted, so a
+stalled port also holds back records for the other port behind it. For a
+table with spread = 1 the row of the head record decides which port it waits
+for. The choice of tag and of bag slot is free.
 
 11.2 Tag release and reuse
 --------------------------
@@ -365,13 +395,29 @@ the new one.
 A configuration record applies to every index record behind it in the stream
 and to none ahead of it, however close together they are. For records R1,
 C and R2 in that order, where C rewrites the descriptor of the table of R1 and
-R2, R1 is issued with the old base, stride and port and R2 with the new ones.
-Requests already issued or in flight are not affected. Of two configuration
-records for one table, the later one applies to the records behind it.
+R2, R1 is issued with the old base, stride, port and spread and R2 with the
+new ones. Requests already issued or in flight are not affected. Of two
+configuration records for one table, the later one applies to the records
+behind it.
 
 A configuration record between index records of one bag neither ends nor
 splits the bag. The bag's rows behind it use the new descriptor, so a bag can
-have rows on both request ports.
+have rows on both request ports. The table gives an example, a bag of table 3
+with rows 7, 8 and 9, where table 3 has port 0 and spread 0 and the record C
+between rows 7 and 8 sets spread to 1 and keeps port 0.
+
+=======  ===============  ===========  ======================================
+Order    Record           Port         Reason
+=======  ===============  ===========  ======================================
+1        row 7            0            ahead of C, spread 0
+2        C                none         spread 1 for table 3
+3        row 8            0            spread 1, row[0] = 0
+4        row 9            1            spread 1, row[0] = 1
+=======  ===============  ===========  ======================================
+
+Row 7 stays on port 0 although its row number is odd, because it is issued
+before C takes effect, and it keeps that port while it waits in the port's
+registers. Turning spread off works the same way in reverse.
 
 11.4 One bag's rows on both return ports
 ----------------------------------------

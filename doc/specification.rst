@@ -51,9 +51,9 @@ Unit                   Module                       Function
 =====================  ===========================  =====================================================
 Index front end        ``ebp_index_frontend``       input register, 128-record queue in the index-queue
                                                     macro, two-entry prefetch of the queue head
-Request steering       ``ebp_request_steer``        record decode, 16 descriptors, slot and tag
-                                                    allocation, three-stage address pipeline, two
-                                                    request registers per port
+Request steering       ``ebp_request_steer``        record decode, 16 descriptors, port choice, slot
+                                                    and tag allocation, three-stage address pipeline,
+                                                    two request registers per port
 Tag tracker            ``ebp_tag_tracker``          64-tag allocation and in-flight maps, tag-table
                                                     macro (tag to slot)
 Return arbiter         ``ebp_return_arbiter``       two-entry skid buffer per port, row-granular round
@@ -201,10 +201,12 @@ operand. The two contexts keep a margin at both lane counts.
 The steering issues at most one request every two cycles, in stream order,
 so the tag choice and the slot table both show an issue before the next one
 and neither needs a bypass. It stalls at the queue head when it lacks a free
-tag, a free slot for a new bag, or room on the port named by the record's
-descriptor. Each request port holds two requests, in its output register and
-a skid register, and a request counts against its port from its issue until
-it transfers, so the three address stages never stall.
+tag, a free slot for a new bag, or room on the head record's port. That port
+is the one named by the record's descriptor, and in release 1.2 a table's
+spread bit sends its odd rows to the other port (section 10.2). Each request
+port holds two requests, in its output register and a skid register, and a
+request counts against its port from its issue until it transfers, so the
+three address stages never stall.
 
 2.4 Tags and return arbitration
 -------------------------------
@@ -397,8 +399,8 @@ a capture or a shift cycle of the same clock.
 Paths added to mode ``shift``          Why the check is correct
 =====================================  =============================================================
 ``scan_en`` to the ``SE`` pins of the  ``scan_en`` changes after the last shift edge and must settle
-8,922 scan flip-flops                  before the capture edge, and must not reach the flip-flops
-                                       before the hold time of the edge at which it changes
+scan flip-flops (8,922 in run          before the capture edge, and must not reach the flip-flops
+Layout 5, 8,938 in release 1.2)        before the hold time of the edge at which it changes
 ``scan_en`` to the ``SE`` pins of the  the gates open with ``scan_en`` high, and the change must meet
 85 clock gates                         the gate's latch like any enable
 ``scan_en`` to the six register-file   the enables are gated by ``scan_en`` (section 3), so a change
@@ -440,9 +442,10 @@ registered at entry, and the flow builds the tree that fans the registered
 reset out. One cycle of ``rst_n`` low is a full reset.
 
 Reset empties the index queue and the skid buffers, frees every tag and slot,
-clears the 16 descriptors, the error flag, the output FIFO and its identity
-queue, restores the 24 output credits, and holds every ready and valid output
-low. Datapath registers are not reset and are never used before they are
+clears the 16 descriptors (with their spread bits in release 1.2,
+section 10.2), the error flag, the output FIFO and its identity queue,
+restores the 24 output credits, and holds every ready and valid output low.
+Datapath registers are not reset and are never used before they are
 written. The data outputs (``pool_data``, ``pool_sample``, ``pool_table``,
 ``req0_addr``, ``req0_tag``, ``req1_addr``, ``req1_tag``) are not reset
 either, while every ready and valid output, ``pool_last`` and ``err_tag`` are.
@@ -484,11 +487,14 @@ through a chain of N flip-flops comes out inverted when N is odd.
 
 The RTL declares the scan ports and ties ``scan_out`` low. The floorplan stage
 replaces every ``DFFHQN`` of the synthesized netlist with the ``SDFH`` of the
-same drive by a database edit, with ``SE`` on ``scan_en`` (8,916 flip-flops at
-4 lanes). After global placement the flow cuts the core into eight horizontal
-strips, chain 0 at the north, and stitches each strip from west to east, from
-``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge. The
-chains hold 1,114 or 1,115 flip-flops. Shift runs at 100 MHz (``scan_clk``) in
+same drive by a database edit, with ``SE`` on ``scan_en`` (8,922 flip-flops
+in run Layout 5). After global placement the flow cuts the core into eight
+horizontal strips, chain 0 at the north, and stitches each strip from west to
+east, from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge.
+The clock tree stage stitches the chains again by clock leaf in the same
+strips, so that linked flip-flops see little skew (integration notes,
+section 6). The chains hold 1,115 or 1,116 flip-flops in run Layout 5, and
+ECO 1 adds two to each (section 10.4). Shift runs at 100 MHz (``scan_clk``) in
 mode ``shift``.
 
 Clock gates are ASAP7 ``ICGx1`` cells instantiated behind ``ebp_clock_gate``,
@@ -522,11 +528,13 @@ SLVT out.
 In shift mode the macro enables are held low (section 3). Functional
 operation after shift starts with a reset.
 
-``scan_en`` drives 9,013 loads: the ``SE`` pins of the 8,922 flip-flops and
-the 85 clock gates, and six inverters of the register-file enable gates. The
-placement stage buffers it by design before repair. The loads are halved
-across the longer side of their bounding box until each leaf holds at most
-72, which gives 128 leaves of 70 or 71 loads. A ``BUFx12f`` drives each leaf
+In run Layout 5 ``scan_en`` drove 9,013 loads, which are the ``SE`` pins of
+the 8,922 flip-flops and the 85 clock gates and six inverters of the
+register-file enable gates. ECO 1 adds the 16 spread flip-flops on existing
+leaves, 9,029 loads in all (section 10.4). The placement stage buffers the
+net by design before repair. The loads are halved across the longer side of
+their bounding box until each leaf holds at most 72, which gave 128 leaves of
+70 or 71 loads in run Layout 5. A ``BUFx12f`` drives each leaf
 from the centre of its loads, a ``BUFx16f`` each group of 16 leaves (the
 first three halvings), and a ``BUFx16f`` root the eight groups, behind the
 ``BUFx4`` at the pin. Every load is therefore four buffers from the pin.
@@ -556,7 +564,9 @@ the macro origins as fixed numbers, so that a later synthesis cannot move
 them, and the floorplan stage reports the starting utilization that they give
 on the current netlist (54.0% in runs Layout 4 and Layout 5). The floorplan check fails on
 any other die, core or macro origin. After the freeze, an RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. ECO 1 (section 10) changes
+the RTL after the freeze on the frozen final database, which keeps the
+outline, the placement of every frozen cell and the clock tree.
 
 The floorplan follows the data flow in three bands across the long axis. Each
 band is sized by its own cell and macro area so that all three start at the
@@ -921,6 +931,8 @@ ended at +1.9 ps, 13.6 ps below global route and inside its margin. The ECO
 repair found nothing to change on placement estimates, one Vt swap took the
 flow's timer to +11.7 ps, and sign-off measured +14.5 ps. The check ``make stage-margins`` reads every stage's summary and
 the sign-off report and fails when a loss exceeds its margin (section 9).
+ECO 1 runs after the sign-off of release 1.1 as a stage of its own, and its
+margins are derived in section 10.7.
 
 9. Sign-off
 ===========
@@ -931,7 +943,8 @@ in ``signoff/ebp.limits.toml``. The command judges the testbench on RTL and
 netlists, coverage and mutants, equivalence, timing in both modes at the slow
 and fast corners with extracted parasitics, port budgets, electrical limits,
 placement, routing, the power grid, static IR drop, DRC and LVS, and the goals
-of sections 8.3 and 8.4.
+of sections 8.3 and 8.4. ECO 1 is signed off by the same command with a
+configuration of its own (section 10.6).
 
 The project's own scripts cover the targets that the command does not
 measure. The table lists them.
@@ -953,7 +966,9 @@ Floorplan and scan targets       the placed design keeps the outline ratio, the 
 Clock insertion delay and skew   reported for each corner, and the register-level
                                  effect is judged by the setup and hold checks
 Setup margin per stage           the setup WNS lost from each stage to the next, up to the
-                                 sign-off run, stays within the margin of section 8.8
+                                 sign-off run, stays within the margin of section 8.8, and
+                                 that lost from the sign-off of release 1.1 to that of
+                                 ECO 1 within the margin of section 10.7
 Layer RC correlation             with the committed layer RC fit that the flow reads,
                                  estimated and extracted delays of the worst 500 setup
                                  paths agree within 10% for at least 90%, each path's
@@ -995,3 +1010,349 @@ Layout 4 (2,682 ps at SS).
 
 Until the block signs off, each miss stands in ``signoff/pending`` with its
 figure and cause.
+
+10. ECO 1, spread tables
+========================
+
+10.1 Change
+-----------
+
+Release 1.1 requests every row of a table on the one port that the table's
+descriptor names. A large table, or one that is read often, therefore loads
+one request port and the memory path behind it while the other port can stand
+idle. ECO 1 lets a table spread its rows over both request ports, row by row.
+Release 1.2 is release 1.1 with ECO 1. The table gives the change at the
+ports, which the interface specification states in sections 3, 4 and 9.
+
+================================  ======================  ======================================
+Item                              Release 1.1             Release 1.2
+================================  ======================  ======================================
+Configuration record, bit 57      reserved                ``spread``
+Configuration record, bit 56      reserved                reserved
+Table descriptor                  base, stride, port      base, stride, port, spread (reset
+                                                          value 0)
+Request port of an index record   port                    port XOR (spread AND row[0])
+================================  ======================  ======================================
+
+Everything else stays as specified. At most one request is issued every two
+cycles, in stream order, and the steering stalls at the queue head while the
+head record's own port has two requests counted (interface specification,
+section 11.1). Tags, slots, returns on either port, accumulation in arbiter
+order, throughput, latency and reset do not change. A configuration record
+applies to the records behind it, spread included (interface specification,
+section 11.3).
+
+The change is made on the routed final database of run Layout 5, which keeps
+its placement, its clock tree and the wires of every net that the change does
+not touch. Run ECO 1, a clean-checkout run of make signoff, makes the
+database of release 1.2. The cell counts of this section come from a
+synthesis of the patched RTL with the frozen settings (the trial synthesis),
+and the path slacks from the final database of run Layout 5. Three trials on
+a copy of that database came before run ECO 1 (run record ECO 1 trials). The
+first used an earlier plan, the second an earlier form of the select, and the
+third (trial C) the method of this section.
+
+10.2 Logic
+----------
+
+The spread bit of table t is a flip-flop of its own, ``g_descriptor[t].spread``
+in the request steering. It stands beside the table's 51-bit descriptor word
+rather than inside it, so the frozen descriptor flip-flops keep their bit
+positions and names. It is on the descriptor's clock gate and is written by
+every configuration record for table t. Reset clears it through the gate,
+which reset opens (section 5.2). The 16 bits add 16 flip-flops and no clock
+gate.
+
+The port of the head record comes from the module ``ebp_port_select``,
+instantiated in the request steering as ``u_port_select``:
+
+    port = row_parity ? flipped_port : table_port
+
+Each table's odd-row port, port XOR spread, is formed from the table's own
+flip-flops before the head record arrives, and a second 16:1 selection on the
+head record's table field picks it beside the existing selection of the port
+bit. The result equals port XOR (spread AND row[0]), and the spread term then
+adds one gate after its selection. The table gives the select's inputs and
+output.
+
+================  ============================================================
+Pin               Connection
+================  ============================================================
+``table_port``    port bit of the head descriptor (``head_descriptor.port``)
+``flipped_port``  odd-row port of the head record's table, selected 16:1 by
+                  the head record's table field
+``row_parity``    bit 0 of the head record's row field
+``port``          ``head_port``
+================  ============================================================
+
+``head_port`` replaces the descriptor's port bit in the three places that the
+table lists.
+
+=======================  ===================================================================
+Place                    Use of ``head_port``
+=======================  ===================================================================
+Port-room check          ``port_reserved[head_port]`` must not be 2, and the check gates
+                         ``issue_valid``
+Reservation count        the issue counts against the port ``head_port`` (``issue_here``)
+Stage-1 port register    ``stage1_port`` loads ``head_port`` and steers the request down
+                         the address pipeline to its port
+=======================  ===================================================================
+
+The select is a module of its own because the frozen synthesis settings keep
+the module hierarchy. The descriptor's port bit therefore stays a net of the
+resynthesized netlist, ``head_descriptor[50]``, under the same name as in the
+frozen netlist, and the select can be put behind that net on the frozen
+layout. In the trial synthesis the select is one AND2 and one AO21.
+
+In the frozen synthesized netlist every path from the 16 descriptor port
+flip-flops
+reaches the rest of the logic only through ``head_descriptor[50]``, which a
+script checks over that netlist. Giving the net's frozen loads the select's
+output is therefore the whole change of function. The registers in the table
+below and the unit's outputs ``issue_valid`` and ``head_pop`` see ``head_port``
+through that net and keep their frozen, repaired logic. ``head_pop`` pops the
+index queue, and ``issue_valid`` allocates a tag in the tag tracker.
+
+=======================================  ====  ==========================================
+Registers                                Bits  Change of next state
+=======================================  ====  ==========================================
+``stage1_port``                          1     loads ``head_port``
+``stage1_valid``                         1     loads ``issue_valid``
+``port_reserved`` of both ports          4     counts issues on ``head_port``
+``bag_open``                             1     loads on ``issue_valid``
+``bag_issue`` end (1), new (1), slot     26    load on ``issue_valid``
+(4), sample (16) and table (4)
+Total                                    33
+=======================================  ====  ==========================================
+
+On the routed database the net is ``u_request_steer/_01556_``, because repair
+removed a synthesis buffer on it. It keeps its name and all its loads, and its
+frozen driver, the last gate of the port selection, moves to a new net that
+the select reads. Nothing becomes dead, so no cell is removed.
+
+The new logic is found by comparing the request steering of the resynthesized
+netlist with that of the frozen synthesized netlist. The added registers are
+the 16 spread flip-flops. The new logic is the fan-in cone of their data
+inputs and of ``head_port``, cut at registers, unit inputs and named nets that
+both netlists have and that the patch leaves unchanged. The table gives its
+cells in the trial synthesis.
+
+===============================================================  =====
+Cells of the new logic                                           Count
+===============================================================  =====
+The 16 odd-row ports, their 16:1 selection, the select, and the    67
+data inputs of the spread flip-flops
+Spread flip-flops                                                  16
+Total                                                              83
+===============================================================  =====
+
+10.3 Timing
+-----------
+
+Every path through the descriptor's port bit gains the select's AO21 after
+the port selection. The table gives the closest of these
+paths on the final database of run Layout 5, at SS with the flow's timer and
+its extraction.
+
+====================================================  ==========
+Endpoint                                              Slack
+====================================================  ==========
+``bag_issue_sample[7]``, through the port bit's       +48.0 ps
+inverter
+``port_reserved``                                     +109.2 ps
+``port_reserved``                                     +146.8 ps
+``stage1_port``                                       +329.0 ps
+====================================================  ==========
+
+The block's setup WNS may fall to +4.5 ps (section 10.7), so the closest of
+these paths has 43.5 ps to spare for the added gate, the added loads and the
+detours of the rerouted nets. The 16:1 selection of the odd-row ports also
+loads the head record's table bits and ``row[0]``, which feed the existing
+descriptor selection and the address pipeline. Those nets stay frozen and
+repair cannot buffer them, so their extra delay is judged only by the timing
+of the ECO database.
+
+The repair of section 10.5 swaps the Vt of new cells and sizes them, and
+changes nothing else. In trial C, setup on placement estimates went from
+-44.3 ps before that repair to +10.3 ps after it, with 17 cells swapped to LVT
+and 4 sized up. The selection of the odd-row ports starts from the head
+record's table field 90 ps later than the frozen port selection ends, and it
+stays the closest path of the block.
+
+The frozen, repaired logic is kept because the first trial, which carried the
+resynthesized fan-in cones of the 33 registers and both outputs into the
+database without repair, lengthened the head record's path through
+``issue_valid`` to the tag tracker by about 190 ps.
+
+10.4 Scan, equivalence and test
+-------------------------------
+
+The 16 spread flip-flops become ``SDFH`` scan flip-flops like every other
+flip-flop (section 6). Each takes ``SE`` from the nearest leaf of the
+``scan_en`` tree and its clock from the gated clock net of a frozen flip-flop
+of the same descriptor. Two are stitched into each of the eight chains, each
+between the two chain neighbours that make the shortest detour. The table
+gives the chains before and after the ECO.
+
+================  ===================  ===================  =============================
+Chains            Run Layout 5         Release 1.2          Pattern at ``scan_out``
+================  ===================  ===================  =============================
+0, 1, 2, 4, 5, 6  1,115                1,117                inverted
+3, 7              1,116                1,118                as shifted in
+All eight         8,922                8,938
+================  ===================  ===================  =============================
+
+Every chain keeps the parity of its length, so the pattern at each
+``scan_out`` is unchanged (section 6). The chain list is rewritten with the
+new flip-flops in their places. ``scan_en`` gains 16 loads on leaves of the
+existing tree, 9,029 in all against 9,013 in run Layout 5. The scan shift
+check and the ``scan_en`` tree limits of section 9 are applied to the ECO
+database with the rewritten chain list.
+
+Each spread flip-flop changes the scan links on both sides of it, 32 links in
+all. A link between a flip-flop on a gated descriptor clock and one on
+another clock leaf loses hold to the skew between the two. In the trial of this
+method such links had down to -25.8 ps before buffering. Repair cannot buffer
+ahead of a frozen cell's pin while the frozen cells are held, so the ECO stage
+puts ``BUFx2`` RVT delay buffers ahead of each scan input that a changed link
+reaches, one at a time, until hold at SS and FF meets 4 ps on placement
+estimates. Trial C added 7 of them, ahead of 5 scan inputs.
+
+The sign-off of ECO 1 proves the netlist of the ECO database equivalent to
+the resynthesized netlist, and its rtl check compares the final netlist with
+the patched RTL, which is the design of its configuration. The testbench runs
+on both netlists. The spread flip-flops keep the names that the resynthesis
+gives them, and every frozen register keeps its name.
+
+The testbench and the reference model of release 1.1 drive bit 57 of every
+configuration record as 0 and hold no spread bit, so on the patched RTL they
+show only that nothing changes with spread = 0. Release 1.2 needs bench runs
+that compute the port of every request by the rule of the interface
+specification, section 4, that set and clear spread between the rows of one
+bag and while a port is stalled, and that reset the block with spread set in
+every descriptor and then make an access in the first cycle after reset
+(the bench run ``test=spread+spreadtoggle+spreadstall+spreadreset``).
+
+10.5 ECO on the database
+------------------------
+
+ECO 1 is made by a scripted stage of its own, the ECO 1 stage, on the final
+database of run Layout 5, which make rebuilds first, unchanged. No stage of
+the frozen flow runs again on the ECO database. The stage takes the steps
+below.
+
+1. Resynthesize the patched RTL with the frozen settings, and compare the
+   request steering with the frozen synthesized netlist to find the added
+   registers and the new logic (section 10.2).
+2. Give the frozen loads of ``u_request_steer/_01556_`` the select's output,
+   and move the net's frozen driver to a new net that the select reads.
+3. Create the new cells, each at the centre of the placed pins it connects
+   to. The spread flip-flops are ``SDFH`` scan flip-flops from the start, on
+   their descriptors' gated clocks, and are stitched into the chains
+   (section 10.4). The chain list is rewritten.
+4. Set every frozen cell and net dont-touch, and run ``repair_timing`` on
+   placement estimates with a setup margin of 15 ps, restricted to Vt swaps
+   and sizing. Buffering, cloning or splitting loads can put a new pin on a
+   frozen net that the new logic reads, which the dont-touch nets refuse.
+5. Put delay buffers ahead of the scan inputs that miss hold (section 10.4).
+6. Take all fill out, and legalize the new cells with every frozen cell
+   locked. The frozen flow routed the block before its fill went in, so the
+   frozen wires are checked without fill.
+7. Take the wires off the new and changed nets and route them incrementally,
+   by incremental global route and detailed route.
+8. Put every frozen fill cell that no new cell covers back under its own name
+   and in its own place, and fill the rest of its span with new fill named
+   ``ECO1_FILLER_*``. Fill cells that a new cell covers are the displaced
+   fill.
+9. Check routing, legal placement, antennas and the power grid, extract, and
+   write the final database, DEF, netlist, SPEF and GDS.
+10. Write the stage summary: setup and hold with the flow's timer, the setup
+    loss against the frozen database, cells added and removed, displaced fill
+    and nets routed.
+
+10.6 Targets
+------------
+
+ECO 1 is signed off by the sign-off command with a configuration of its own,
+``ebp_eco1``, which includes the same locked limits as release 1.1 and adds
+the goals in the table. The ceilings of ``cells_removed`` and
+``nets_rerouted`` are fixed in that configuration before its release run.
+
+===================  =======  ===============================================================
+Goal                 Ceiling  Derivation
+===================  =======  ===============================================================
+``cells_moved``      0        every frozen cell keeps its place, and fill that is put back
+                              keeps its name and place
+``cells_added``      300      the 83 cells of the new logic in the trial synthesis, with the
+                              hold and repair buffers and the rest to spare (90 in trial C)
+``cells_removed``    0        no logic is removed and repair changes no frozen cell. The
+                              command does not count fill, so the 137 fill cells that the new
+                              cells cover in trial C count as none
+``nets_rerouted``    750      the 144 nets that the stage routes again (every net with a pin
+                              on a new cell, counted once) and the neighbours that the router
+                              moves to fit them, 352 in trial C (496 in all), with half again
+                              to spare, below 2% of the block's 52,558 signal nets (1,051)
+===================  =======  ===============================================================
+
+The nets that the stage routes are the nets that the new cells drive, among
+them ``u_request_steer/_01556_``, and the new net of the port selection's
+frozen driver. They also include the frozen nets that the new cells read (the
+head record's table, row and spread bits and the reset), the gated clock nets
+and ``scan_en`` leaves that gain loads, the scan links that the insertion
+splits, and the nets of the hold buffers.
+
+10.7 Margins
+------------
+
+Like each stage of section 8.8, the ECO 1 stage has margins that it may lose,
+here against the sign-off of release 1.1. The table gives them.
+
+======  ===============  ================================  ====================================
+Check   Corner, mode     Sign-off of run Layout 5          ECO 1 may lose
+======  ===============  ================================  ====================================
+Setup   SS, ``func``     +14.5 ps                          10 ps, leaving at least +4.5 ps
+Hold    FF, both         +9.9 ps                           9.9 ps, leaving at least 0 ps
+Hold    SS, ``func``     +34.1 ps                          34.1 ps, leaving at least 0 ps
+Hold    SS, ``shift``    not recorded                      any, leaving at least 0 ps
+======  ===============  ================================  ====================================
+
+The setup margin is that of detailed route and of the ECO stage in
+section 8.8, the stages that change only wires or a few cells on a routed
+database. ``make eco1-stage-margins`` judges it from the two sign-off reports.
+The closest path of release 1.1 runs from ``pool_ready`` into the drain's
+output register in the east band, far from the change in the west band, and
+no cell on it changes. The block's WNS therefore falls only where the select,
+the added loads on the head record's bits or the detours of the rerouted nets
+take a path below +14.5 ps. The closest path through the port bit had +48.0 ps
+in run Layout 5 (section 10.3). The repair of the new logic keeps 15 ps of
+setup margin on placement estimates, because those estimates read the head
+record's path better than the extraction of the routed database, and the loss
+between them is not repaired. A loss above 10 ps is
+reported in the stage summary and fails the stage-margin check.
+
+Hold must stay at 0 ps or more at FF and SS in both modes. The closest hold
+path of release 1.1 runs from the index front end's head entry into the first
+stage of the request steering with +9.9 ps at FF. The frozen cones keep their
+hold repair, and the spread flip-flops reach registers only through the 16:1
+selection and the select. The new short paths are the data inputs of the
+spread flip-flops, which take the head record's spread bit through a few
+gates, and the 32 changed scan links, which get the delay buffers of
+section 10.4. Hold is judged on the ECO database at SS and FF in both modes.
+
+10.8 Comparison with the frozen database
+----------------------------------------
+
+The sign-off of ECO 1 compares the ECO database with the final database of
+release 1.1. The ports, pins, pin order, outline, placement and clock tree must
+be kept, and so must layers M8 and M9, which carry only the power grid. The
+clock tree keeps its cells and their places, and the gated clock of each
+descriptor gains one clock pin. The comparison counts no added cell and no
+fill as a change, and no frozen cell is removed or moved, so the only
+exception is the one in the table.
+
+=============================================  =================================================
+Exception                                      Reason
+=============================================  =================================================
+``u_request_steer.g_descriptor[*].spread*``    the 16 spread flip-flops, new sinks of their
+                                               descriptors' gated clocks
+=============================================  =================================================
