@@ -6,12 +6,17 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
 include tests/checks.mk
+include eco/eco.mk
 
-SIGNOFF ?= signoff
-CONFIG  := signoff/ebp.toml
-SO_OUT  := build/signoff
+SIGNOFF     ?= signoff
+CONFIG      := signoff/ebp.toml
+ECO1_CONFIG := signoff/ebp_eco1.toml
+SO_OUT      := build/signoff
 
-.PHONY: test ci model-test vectors unit bench mutants early signoff signoff-run release
+.PHONY: test ci model-test vectors unit bench mutants early signoff signoff-run release release-run \
+        eco1-bench eco1-mutants eco1-faults eco1-resynth eco1-signoff-run eco1-release-run \
+        eco1-checks eco1-fourstate eco1-scan-shift eco1-scan-enable eco1-vt-share eco1-stage-margins \
+        eco1-check-floorplan eco1-clock-report
 
 # ---------------------------------------------------------------- tests
 
@@ -34,6 +39,14 @@ mutants:
 early: $(EBP_RESULTS)/3_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(EBP_RESULTS)/3_place.odb --out $(SO_OUT)/early
 
+# ---------------------------------------------------------------- ECO 1 tests
+
+eco1-bench: eco1-source
+	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench --out $(SO_OUT)/eco1_bench
+
+eco1-mutants: eco1-source
+	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out $(SO_OUT)/eco1_mutants
+
 # ---------------------------------------------------------------- continuous integration
 
 test: ci
@@ -43,24 +56,135 @@ ci:
 
 # ---------------------------------------------------------------- sign-off
 
-# The whole sign-off: every stage to the GDS, the command with every check,
-# then the project's own checks, each run whatever the others gave. It takes
+# The whole sign-off of both databases: the frozen one of release 1.1 and
+# the ECO's. Each gets its views, the command with every check and the
+# project's own checks, each step run whatever the others gave. It takes
 # hours and runs outside CI.
-signoff: layout
+SIGNOFF_STEPS := "views HANDOFF=ebp" layout-picture signoff-run "view-check HANDOFF=ebp" \
+                 checks check-floorplan "check-floorplan FLOORPLAN_ODB=$(EBP_FINAL)/ebp_final.odb" \
+                 "clock-report CHECK_ODB=$(EBP_FINAL)/ebp_final.odb CHECK_SPEF=$(EBP_RESULTS)/6_final.spef" \
+                 stage-table unit-spread "unit-spread UNIT_ODB=$(EBP_RESULTS)/6_final.odb UNIT_SPEF=$(EBP_RESULTS)/6_final.spef"
+
+ECO1_SIGNOFF_STEPS := "views HANDOFF=eco1" eco1-picture eco1-signoff-run "view-check HANDOFF=eco1" \
+                      eco1-checks eco1-check-floorplan eco1-clock-report
+
+signoff: layout eco1
 	@status=0; \
-	for step in views layout-picture signoff-run view-check checks check-floorplan \
-	    "check-floorplan FLOORPLAN_ODB=$(EBP_FINAL)/ebp_final.odb" \
-	    "clock-report CHECK_ODB=$(EBP_FINAL)/ebp_final.odb CHECK_SPEF=$(EBP_RESULTS)/6_final.spef" stage-table unit-spread \
-	    "unit-spread UNIT_ODB=$(EBP_RESULTS)/6_final.odb UNIT_SPEF=$(EBP_RESULTS)/6_final.spef"; do \
+	for step in $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS); do \
 	  echo "==== signoff: $$step"; \
 	  $(MAKE) --no-print-directory -k $$step || { status=1; echo "==== signoff: $$step FAILED"; }; \
 	done; \
 	exit $$status
 
-# RECORD=1 renews the main figures in runs/signoff.csv, for a commit of its
-# own; without it the run writes only under build/.
+# RECORD=1 renews the figures of ebp in runs/signoff.csv, and ECO1_RECORD=1
+# those of ebp_eco1, each for a commit of its own. Without them the runs
+# write only under build/.
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) $(if $(RECORD),--record) --out $(SO_OUT)/ebp
 
+eco1-signoff-run: eco1-faults
+	$(SIGNOFF) run $(ECO1_CONFIG) $(if $(ECO1_RECORD),--record) --out $(SO_OUT)/eco1
+
+# Both configurations, each whatever the other gave
 release:
+	@status=0; \
+	for step in release-run eco1-release-run; do \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	exit $$status
+
+release-run:
 	$(SIGNOFF) run $(CONFIG) --release --out $(SO_OUT)/release
+
+eco1-release-run: eco1-faults
+	$(SIGNOFF) run $(ECO1_CONFIG) --release --out $(SO_OUT)/eco1_release
+
+# ---------------------------------------------------------------- ECO 1 faults
+
+# The design faults and the four-state fault of release 1.1, and those of
+# the ECO, with their paths moved onto the patched copy. Each must still
+# apply there, and a hunk that needs fuzz fails, because it may land on
+# other code.
+ECO1_FAULTS      := $(ECO1_DIR)/faults
+ECO1_FROM_ROOT   := $(patsubst $(EBP_ROOT)/%,%,$(ECO1_SOURCE))
+ECO1_FAULT_STRIP := $(words a $(subst /, ,$(ECO1_FROM_ROOT)))
+ECO1_FAULT_FILES := $(addprefix $(ECO1_FAULTS)/,$(notdir \
+                    $(wildcard $(EBP_ROOT)/tests/faults/design_*.patch $(EBP_ROOT)/eco/faults/*.patch) \
+                    $(EBP_ROOT)/tests/faults/own_unreset_pool_last.patch))
+
+eco1-faults: $(ECO1_FAULT_FILES)
+
+define eco1_fault
+	@mkdir -p $(@D)
+	sed -E 's#^(---|\+\+\+) ([ab])/(rtl|tb|model)/#\1 \2/$(ECO1_FROM_ROOT)/\3/#' $< > $@.tmp
+	@if grep -E '^(---|\+\+\+) ' $@.tmp | grep -v ' [ab]/$(ECO1_FROM_ROOT)/'; then \
+	  echo "eco1-faults: $(@F) names a file outside the patched copy"; exit 1; fi
+	@patch -p$(ECO1_FAULT_STRIP) --dry-run --batch --forward -d $(ECO1_SOURCE) -i $@.tmp > $@.log 2>&1 || \
+	  { cat $@.log; echo "eco1-faults: $(@F) does not apply to the patched copy"; exit 1; }
+	@if grep -q fuzz $@.log; then cat $@.log; echo "eco1-faults: $(@F) applies only with fuzz"; exit 1; fi
+	@sed 's/^/    /' $@.log
+	mv $@.tmp $@
+endef
+
+$(ECO1_FAULTS)/%.patch: $(EBP_ROOT)/tests/faults/%.patch $(ECO1_SOURCE)/patched
+	$(eco1_fault)
+
+$(ECO1_FAULTS)/%.patch: $(EBP_ROOT)/eco/faults/%.patch $(ECO1_SOURCE)/patched
+	$(eco1_fault)
+
+# Synthesis of the patched copy as it stands, for a fault planted in it.
+# It leaves out the source rule, which could copy the sources again and so
+# remove the fault.
+eco1-resynth:
+	rm -f $(ECO1_RESULTS)/1_1_yosys_canonicalize.rtlil $(ECO1_RESULTS)/1_2_yosys.v
+	@mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS) $(ECO1_REPORTS) $(ECO1_OBJECTS)
+	$(ECO1_ORFS) VERILOG_FILES="$(ECO1_RTL)" $(ECO1_RESULTS)/1_2_yosys.v
+	cp $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/1_synth.v
+
+# ---------------------------------------------------------------- ECO 1 own checks
+
+# The own checks on the ECO database and the patched copy. Like the checks
+# of the frozen database they read what was built and never start a
+# rebuild, and each writes under build/checks/eco1.
+ECO1_CHECKS := $(CHECKS_OUT)/eco1
+
+eco1-checks: eco1-fourstate eco1-scan-shift eco1-scan-enable eco1-vt-share eco1-stage-margins
+
+eco1-fourstate:
+	$(MAKE) --no-print-directory fourstate FOURSTATE_RTL=$(ECO1_SOURCE)/rtl FOURSTATE_DESIGN=designs/ebp_eco1.json \
+	  FOURSTATE_OUT=$(ECO1_CHECKS)/fourstate
+
+eco1-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO1_RESULTS)/6_final.odb \
+	  SCAN_CHAINS=$(ECO1_RESULTS)/scan_chains.txt SCAN_OUT=$(ECO1_CHECKS)/scan
+
+eco1-scan-enable:
+	$(MAKE) --no-print-directory scan-enable SCAN_ENABLE_ODB=$(ECO1_RESULTS)/6_final.odb \
+	  SCAN_ENABLE_SPEF=$(ECO1_RESULTS)/6_final.spef SCAN_ENABLE_OUT=$(ECO1_CHECKS)/scan_enable
+
+eco1-vt-share:
+	$(MAKE) --no-print-directory vt-share CHECK_DB=$(ECO1_RESULTS)/6_final.odb
+
+eco1-check-floorplan:
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_ODB=$(ECO1_FINAL)/ebp_final.odb
+
+# The report is written into EBP_REPORTS under the database's name, which
+# both final databases share, so the ECO's goes to its own reports.
+eco1-clock-report:
+	$(MAKE) --no-print-directory clock-report CHECK_ODB=$(ECO1_FINAL)/ebp_final.odb \
+	  CHECK_SPEF=$(ECO1_RESULTS)/6_final.spef EBP_REPORTS=$(ECO1_REPORTS)
+
+# The stages up to the frozen sign-off are those of the frozen database,
+# and their summaries are copied afresh on each call. The last row is the
+# ECO's sign-off run, whose loss against the frozen one has its own margin.
+ECO1_STAGES := $(ECO1_CHECKS)/stages
+
+# Setup slack that ECO 1 may lose against the frozen sign-off, in ps
+ECO1_SETUP_MARGIN := 10
+
+eco1-stage-margins:
+	rm -rf $(ECO1_STAGES) && mkdir -p $(ECO1_STAGES)
+	cp $(EBP_REPORTS)/*.summary $(ECO1_STAGES)/
+	$(MAKE) --no-print-directory stage-margins STAGE_REPORTS=$(ECO1_STAGES) \
+	  STAGE_ECO="--eco-signoff $(EBP_ROOT)/$(SO_OUT)/eco1/report.json --eco-margin $(ECO1_SETUP_MARGIN)" \
+	  STAGE_TABLE=$(ECO1_CHECKS)/stage_margins.rst

@@ -6,15 +6,23 @@
 
 # ---------------------------------------------------------------- inputs
 
+# HANDOFF names the build whose final database gives the views: eco1 for
+# release 1.2, or ebp for the frozen database of release 1.1. The sign-off
+# run that the view check compares with has the same name.
+HANDOFF        ?= eco1
+HANDOFF_BUILD   = $(EBP_ROOT)/build/$(HANDOFF)
+VIEWS_RUN_ebp  := Layout 5
+VIEWS_RUN_eco1 := ECO 1
+
 # The views read what the final stage built and never start a rebuild of
 # it, so every view is written again on each call. Logs follow EBP_VIEWS.
-EBP_VIEWS     ?= $(EBP_FINAL)/views
+EBP_VIEWS     ?= $(HANDOFF_BUILD)/final/views
 VIEWS_LOGS    ?= $(EBP_VIEWS)/logs
-VIEWS_RUN     ?= Layout 5
+VIEWS_RUN     ?= $(VIEWS_RUN_$(HANDOFF))
 VIEWS_THREADS ?= 4
-VIEWS_ODB     ?= $(EBP_RESULTS)/6_final.odb
-VIEWS_NETLIST ?= $(EBP_RESULTS)/6_final.v
-VIEWS_GDS     ?= $(EBP_FINAL)/ebp_final.gds
+VIEWS_ODB     ?= $(HANDOFF_BUILD)/results/6_final.odb
+VIEWS_NETLIST ?= $(HANDOFF_BUILD)/results/6_final.v
+VIEWS_GDS     ?= $(HANDOFF_BUILD)/final/ebp_final.gds
 VIEWS_VARS    ?= $(EBP_OBJECTS)/flow_vars.tcl
 
 VIEWS_SLOW_SDC := $(EBP_VIEWS)/ebp_func.sdc $(EBP_VIEWS)/ebp_shift.sdc
@@ -111,7 +119,7 @@ VIEW_CHECK_LEF      ?= $(EBP_VIEWS)/ebp.lef
 VIEW_CHECK_SLOW_LIB ?= $(EBP_VIEWS)/ebp_slow.lib
 VIEW_CHECK_FAST_LIB ?= $(EBP_VIEWS)/ebp_fast.lib
 VIEW_CHECK_SDC_DIR  ?= $(EBP_VIEWS)
-VIEW_CHECK_SIGNOFF  ?= $(EBP_ROOT)/build/signoff/ebp
+VIEW_CHECK_SIGNOFF  ?= $(EBP_ROOT)/build/signoff/$(HANDOFF)
 
 VIEW_CHECK_ENV = FLOW_VARS=$(VIEWS_VARS) SIGNOFF_DIR=$(VIEW_CHECK_SIGNOFF) CHECK_OUT=$(VIEW_CHECK_OUT)
 

@@ -23,12 +23,21 @@ checks: fourstate scan-shift scan-enable vt-share rc-fit stage-margins
 
 # ---------------------------------------------------------------- simulation
 
-fourstate:
-	bash $(CHECKS_ROOT)/tests/fourstate/run.sh
+# FOURSTATE_RTL chooses another copy of the RTL, and FOURSTATE_DESIGN the
+# design description that lists its files.
+FOURSTATE_RTL    ?= rtl
+FOURSTATE_DESIGN ?= design.json
+FOURSTATE_OUT    ?= $(CHECKS_OUT)/fourstate
 
-# SCAN_ODB and SCAN_CHAINS choose another database and chain list.
+fourstate:
+	RTL_DIR=$(FOURSTATE_RTL) DESIGN_JSON=$(FOURSTATE_DESIGN) OUT_DIR=$(FOURSTATE_OUT) bash $(CHECKS_ROOT)/tests/fourstate/run.sh
+
+# SCAN_ODB and SCAN_CHAINS choose another database and chain list. With
+# none given, the check takes the latest database of build/ebp.
+SCAN_OUT ?= $(CHECKS_OUT)/scan
+
 scan-shift:
-	bash $(CHECKS_ROOT)/tests/scan/run.sh
+	SCAN_ODB=$(SCAN_ODB) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_OUT=$(SCAN_OUT) bash $(CHECKS_ROOT)/tests/scan/run.sh
 
 # ---------------------------------------------------------------- scan enable tree
 
@@ -37,7 +46,7 @@ scan-shift:
 # delay is held to the design's figure at each corner.
 SCAN_ENABLE_ODB  ?= $(CHECKS_RESULTS)/6_final.odb
 SCAN_ENABLE_SPEF ?= $(CHECKS_RESULTS)/6_final.spef
-SCAN_ENABLE_OUT  := $(CHECKS_OUT)/scan_enable
+SCAN_ENABLE_OUT  ?= $(CHECKS_OUT)/scan_enable
 SCAN_ENABLE_LIMIT_slow := 600
 SCAN_ENABLE_LIMIT_fast := 400
 
@@ -111,16 +120,17 @@ rc-fit-refresh:
 # Setup WNS of every stage against its written margin, up to the sign-off run
 STAGE_REPORTS ?= $(CHECKS_ROOT)/build/ebp/reports
 STAGE_SIGNOFF ?= $(CHECKS_ROOT)/build/signoff/ebp/report.json
+STAGE_TABLE   ?= $(CHECKS_OUT)/stage_margins.rst
 
 stage-margins:
 	@test -f $(CHECKS_VARS) || { echo "FAIL  settings     $(CHECKS_VARS) missing"; echo "STAGE MARGINS FAIL"; exit 1; }
-	@mkdir -p $(CHECKS_OUT)
+	@mkdir -p $(dir $(STAGE_TABLE))
 	cd $(CHECKS_ROOT) && FLOW_VARS=$(CHECKS_VARS) RESULTS_DIR=$(CHECKS_RESULTS) REPORTS_DIR=$(STAGE_REPORTS) \
 	  SDC_FILE=$(CHECKS_ROOT)/constraints/ebp_func.sdc \
 	  $(CHECKS_OPENROAD) flow/checks/synth_timing.tcl > $(STAGE_REPORTS)/1_synth_timing.log 2>&1 || \
 	  { tail -n 20 $(STAGE_REPORTS)/1_synth_timing.log; echo "STAGE MARGINS FAIL"; exit 1; }
 	$(PYTHON_EXE) $(CHECKS_ROOT)/flow/checks/stage_margins.py --reports $(STAGE_REPORTS) --signoff $(STAGE_SIGNOFF) \
-	  --table $(CHECKS_OUT)/stage_margins.rst
+	  --table $(STAGE_TABLE) $(STAGE_ECO)
 
 # ---------------------------------------------------------------- run records
 

@@ -30,6 +30,9 @@ step model     make --no-print-directory model-test
 step unit      make --no-print-directory unit
 step bench     make --no-print-directory mutants
 
+# Function of ECO 1 on the patched copy
+step eco1      make --no-print-directory eco1-mutants
+
 # Flow through placement
 # Each stage fails on an unconstrained endpoint, an unmatched constraint,
 # an illegal macro or an unconnected supply.

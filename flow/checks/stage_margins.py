@@ -53,14 +53,26 @@ def main():
     parser.add_argument("--reports", required=True, type=pathlib.Path)
     parser.add_argument("--signoff", required=True, type=pathlib.Path)
     parser.add_argument("--table", type=pathlib.Path)
+    parser.add_argument("--eco-signoff", type=pathlib.Path)
+    parser.add_argument("--eco-margin", type=float)
     arguments = parser.parse_args()
+
+    # An ECO on the final database is one more stage, judged from the
+    # frozen sign-off to its own
+    stages = list(STAGES)
+    if arguments.eco_signoff:
+        if arguments.eco_margin is None:
+            parser.error("--eco-signoff needs --eco-margin")
+        stages[-1] = ("sign-off", None, arguments.eco_margin)
+        stages.append(("ECO sign-off", None, None))
 
     rows = []
     failures = []
-    for name, summary, margin in STAGES:
+    for name, summary, margin in stages:
         if summary is None:
+            report = arguments.eco_signoff if name == "ECO sign-off" else arguments.signoff
             try:
-                wns, verdict = signoff_wns(arguments.signoff)
+                wns, verdict = signoff_wns(report)
             except (OSError, ValueError, KeyError) as error:
                 failures.append("sign-off: %s" % error)
                 wns = None

@@ -13,8 +13,10 @@ fail() {
 }
 
 # RTL_DIR points at another copy of the RTL, for example a scratch copy with
-# a fault, without touching the checkout.
+# a fault, without touching the checkout, and DESIGN_JSON at the design
+# description that lists its files.
 rtl_dir=${RTL_DIR:-rtl}
+design_json=${DESIGN_JSON:-design.json}
 out=${OUT_DIR:-build/checks/fourstate}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 icg_model=$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -28,9 +30,9 @@ test -f "$icg_model" || fail "cell model $icg_model missing"
 # Sources in the order of design.json
 sources=$(python3 -c "
 import json, os, sys
-files = json.load(open('design.json'))['files']
+files = json.load(open(sys.argv[2]))['files']
 print(' '.join(os.path.join(sys.argv[1], os.path.basename(f)) for f in files))
-" "$rtl_dir") || fail "design.json not read"
+" "$rtl_dir" "$design_json") || fail "$design_json not read"
 for file in $sources tb/models/fakeregfile_128x64.v tb/models/fakeregfile_64x64.v; do
   test -f "$file" || fail "source $file missing"
 done
