@@ -1,0 +1,217 @@
+=====================================================
+ECO 1 trials: spread tables on the Layout 5 database
+=====================================================
+
+1. Runs
+=======
+
+The ECO 1 stage was developed on a copy of the Layout 5 build, in which every
+result of the frozen flow had been made by run Layout 5 and none was made
+again. Three trials of the stage ran there with ``THREADS=8``, from working
+files that were not yet committed, so they name no commit. Each trial
+resynthesized the patched RTL with the frozen settings and ran the ECO 1
+stage as one OpenROAD session from the final database of Layout 5. The table
+gives the stage's own figures from the flow's timer, setup at SS and hold at
+FF and SS in mode ``func``, after extraction of the ECO database.
+
+================  ===========  ==========  ===========  =========  ========  ========  ==========
+Trial             Cells added  Cells gone  Nets routed  Setup SS   Hold FF   Hold SS   Stage time
+================  ===========  ==========  ===========  =========  ========  ========  ==========
+Layout 5 (start)  --           --          --           +11.7 ps   +9.7 ps   +34.1 ps  --
+A, whole cones    217          122         368          -179.3 ps  -26.8 ps  -28.1 ps  64 min
+B, select module  103          0           142          -8.1 ps    +3.5 ps   +17.3 ps  61 min
+C, final method   90           0           144          +6.4 ps    +2.0 ps   +17.9 ps  58 min
+================  ===========  ==========  ===========  =========  ========  ========  ==========
+
+2. Trial A: whole cones
+=======================
+
+Trial A carried the fan-in cones of the 33 registers and the two outputs
+whose next state the patch changes, 201 combinational cells and the 16
+spread flip-flops, from the resynthesized netlist into the database, moved
+the registers' data pins and the outputs' nets onto them, and removed the
+122 frozen cells that this left dead. The resynthesized cone had seen no
+placement or repair, and it lengthened the head record's path through
+``issue_valid`` into the tag tracker by about 190 ps:
+
+::
+
+   602.3  ^ u_index_frontend/_1067_/Y (OA21x2_ASAP7_75t_R)     head record, table field
+   712.3  ^ u_request_steer/eco105713/Y (BUFx6f_ASAP7_75t_L)   first cell of the new cone
+  1195.0  v u_request_steer/eco105805/Y (BUFx4f_ASAP7_75t_L)   issue_valid, 13 cells later
+  1425.7  v u_tag_tracker/allocated[45]$_SDFF_PP0_/D           slack -179.3 ps
+
+Hold failed on the new scan links between clock leaves, for example from a
+spread flip-flop on its descriptor's gated clock (316.5 ps at SS) into
+``stage2_valid`` on a leaf of the register tree (397.4 ps), -28.1 ps.
+The frozen cones had been placed and repaired over four stages, so the method
+was changed to keep them (design specification, section 10.2).
+
+3. Trial B: the select as a module of its own
+=============================================
+
+In trial B the patch put the port select into a module of its own, so the
+descriptor's port bit stays a net of the resynthesized netlist
+(``head_descriptor[50]``). On the frozen netlist every path from the 16 port
+flip-flops passes through that net, and its frozen driver is the last gate
+of the repaired port selection (``u_request_steer/_05759_``). The stage moved
+that driver onto a new net read by the select and let the select drive the
+frozen net, so the 33 registers and the two outputs kept their frozen,
+repaired logic. The new logic was the 16:1 selection of the spread bits, the
+select, and the spread bits' data input, and nothing became dead. Repair of
+the new cells only and delay buffers ahead of the scan inputs that missed hold
+were added in this trial.
+
+The closest setup path after extraction went through the new selection of
+the spread bits:
+
+::
+
+   602.3  ^ u_index_frontend/_1073_/Y (OA21x2_ASAP7_75t_R)     head record, table field
+   715.0  ^ u_request_steer/eco1_07768/Y (BUFx2_ASAP7_75t_L)   third buffer of the table bit
+   893.6  v u_request_steer/eco1_10175/Y (AO21x2_ASAP7_75t_L)  spread bit selected
+   941.5  ^ u_request_steer/eco1_u_port_select_2/Y (XNOR2x1)   head_port
+  1244.6  ^ u_tag_tracker/allocated[61]$_SDFF_PP0_/D           slack -8.1 ps
+
+The frozen port selection ends at 877 ps on the same head record, and the
+path through the port bit had +48.0 ps on the Layout 5 database. The spread
+term came about 16 ps later than the port bit, and its AND and XOR added
+about 48 ps.
+
+4. Trial C: final method
+========================
+
+Trial C takes each table's odd-row port (port XOR spread) from its own
+flip-flops before the head record arrives, selects it with a second 16:1
+selection beside the frozen one, and lets the row bit choose between the two
+in the select module (one AND and one AO21 in the resynthesis). The spread
+term then has one gate after its selection instead of two. Repair of the new
+cells was held to Vt swaps and sizing, with 15 ps of setup margin on placement
+estimates, because buffering or cloning a new cell can put a pin on a frozen
+net that the new logic reads (ODB-0373 on ``head_data[58]`` in a first
+attempt). It swapped 17 new cells to LVT and sized 4 up, and took the
+estimate from -44.3 ps to +10.3 ps. Seven delay buffers went ahead of five
+scan inputs. All 64,580 fill cells were taken out for the stage, and 64,443
+went back under their own names. The new cells cover 137, whose spans got 107
+new fill cells.
+
+The stage added 90 cells (83 of new logic with the 16 spread flip-flops, and
+7 hold buffers) and removed none. It routed 144 nets again, and the router's
+violations fell from 1,193 after the first pass to 691 and then to 0. Against
+the frozen DEF, 90 nets are new, 54 have changed pins and 410 have changed
+wires. The flow's timer gave +6.4 ps at SS after extraction, 5.3 ps below the
+frozen database, within the stage's 10 ps margin. The closest setup path now
+runs through the selection of the odd-row port into the bag tracker's issue
+register:
+
+::
+
+   659.3  ^ u_index_frontend/_1076_/Y (OA21x2_ASAP7_75t_R)     head record, table field
+   841.0  v u_request_steer/eco1_10248/Y (OA21x2_ASAP7_75t_L)  odd-row port selected
+   923.7  v u_request_steer/eco1_u_port_select_4/Y (AO21x2)    head_port, on the frozen net
+  1009.1  v u_request_steer/_05778_/Y (OA211x2_ASAP7_75t_L)    frozen issue logic
+  1232.6  ^ u_request_steer/bag_issue_sample[7]$_DFFE_PP_/D    slack +6.4 ps
+
+The closest hold path at FF is a scan link from a spread flip-flop on its
+descriptor's gated clock (179.7 ps) into ``stage2_valid`` on the register tree
+(228.0 ps), through two delay buffers, with +2.0 ps.
+
+The picture (``runs/eco1_cells.png``, metals M1 to M6 from the GDS of trial
+C, the power mesh hidden) marks the 90 new cells in red. Most lie in one
+cluster in the west band, between the macro columns, where the request
+steering is placed. A few delay buffers and spread flip-flops sit farther off,
+beside the scan neighbours that their chain positions gave them.
+
+5. Sign-off of trial C
+======================
+
+``signoff run signoff/ebp_eco1.toml --only logic,timing,layout,decks`` on the
+database and GDS of trial C passed 21 checks, among them equivalence with the
+resynthesized netlist, the rtl check against the patched RTL, slack in both
+modes at every corner, routing, DRC, LVS, power and IR drop. The frozen
+comparison failed on its exception list:
+
+::
+
+   FAIL  frozen       8 of 9 items passed, 179 s
+           fail listed: 139 frozen.except names that match no change: u_request_steer.eco1_*,
+           ECO1_FILLER_*, FILLER_115_844, FILLER_140_590, FILLER_141_743 and 134 more
+           note: clock_tree: frozen.except allows 16 changes
+
+The comparison counts neither added cells nor fill as changes, so the list
+that the stage had written (every added cell, the new fill and the 137
+displaced fill cells) named 139 patterns that matched nothing. It now holds
+only the pattern of the 16 spread flip-flops, the new clock sinks, and
+``--only frozen`` on the same database passed 9 of 9. ``--only
+lock,design,bench,coverage,mutants`` on the patched copy passed, with the
+bench's 12 runs (15 items) including the new spread run. The table gives the
+figures against those of run Layout 5.
+
+============================  ====================  =====================  ======================
+Figure                        Layout 5              ECO 1, trial C         Limit or goal
+============================  ====================  =====================  ======================
+Setup slack, func, SS         +14.5 ps              +2.8 ps                0, at most 10 ps lost
+Setup slack, func, FF         +200.2 ps             +201.1 ps              0
+Hold slack, FF, both modes    +9.9 ps               +2.2 ps                0
+Hold slack, SS, both modes    +34.1 ps              +17.9 ps               0
+Setup slack, shift, SS        +4,333 ps             +4,335 ps              0
+Timed endpoints               46,157                46,237
+Clock latency, skew           349 ps, 67 ps         350 ps, 67 ps
+Power, workload               69.4 mW               69.4 mW
+Static IR drop                1.16%                 1.16%                  3%
+Signal wire                   267 mm, 99 um on M7   268 mm, 145 um on M7   none above M7
+Placed cells                  52,588                52,678
+Cells moved, added, removed   --                    0, 90, 0               0, 300, 0
+Nets rerouted                 --                    496                    750
+Lines, branches covered       99.66%, 99.14%        99.66%, 99.16%         90%, 90%
+Mutants caught                90% and 95%           90% and 95%            85% and 70%
+============================  ====================  =====================  ======================
+
+Setup at SS lost 11.7 ps against run Layout 5, more than the 10 ps margin of
+the ECO 1 stage (design specification, section 10.7), so that margin is open
+in ``signoff/pending``. The flow's timer read the same path at +6.4 ps, 3.6 ps
+better than sign-off, as on Layout 5 (+11.7 ps against +14.5 ps the other
+way). The closest path in sign-off is the one of section 4, through the
+selection of the odd-row port. The closest hold path at FF is the scan link
+into ``stage2_valid`` of section 4, at +2.2 ps.
+
+Not run on trial C: the gate-level bench runs, the faults (the spread fault
+``eco/faults/spread_wrong_table.patch`` among them), the goals as a check,
+the record check, the hand-off views and their check, and ``make release``.
+The names of two new nets inside the select carried a hierarchy divider, so
+the flow's own timer and clock report dropped their parasitics (STA-1650).
+The stage now names new nets without one. Sign-off extracts the layout
+itself and was not affected.
+
+6. Clock skew of Layout 5
+=========================
+
+The clock reports of the two layouts give the register arrivals at SS by
+stage. The spread rose at the clock tree stage and kept its difference
+through routing. The mean and the latest arrival stayed where they were, and
+the earliest arrival moved earlier by 5.4 ps at the tree and 9.0 ps routed.
+
+==================  =====================  =====================
+Stage, SS           Layout 4               Layout 5
+==================  =====================  =====================
+Clock tree          327.0 to 389.0 ps      321.6 to 390.8 ps
+Global route        371.6 to 430.6 ps      360.3 to 432.6 ps
+Detailed route      343.1 to 406.3 ps      334.1 to 405.2 ps
+Spread, routed      63.2 ps                71.1 ps
+==================  =====================  =====================
+
+A listing of every register's clock arrival on the two final databases (with
+the clock report's own measurement) places the earliest 267 registers of
+Layout 5, all below the 343.1 ps minimum of Layout 4, behind the clock gate of
+accumulate lane 3. On the path to ``g_lane[3].u_accumulate_lane``'s dequantizer
+registers the lane's clock gate (``ICGx1``, at nearly the same place in both
+layouts) took 30.6 ps in Layout 5 against 36.8 ps in Layout 4, and the first
+buffer of the lane's gated tree 31.1 ps against 35.4 ps. The tree builder
+placed that root buffer nearer the gate in Layout 5, so the gate drives less
+wire, and the whole gated branch of lane 3 arrives about 9 ps earlier. The
+latest registers (the drain's context registers, 405.2 ps) did not move. The
+tree builder balances a gated branch against the free tree only coarsely, and
+nothing in the flow holds the lane gates' branches to the register tree, so
+the skew follows where each gate's first buffer lands. The spread is inside
+the 80 ps target of the design specification (section 5.1).
+

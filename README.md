@@ -16,6 +16,46 @@ west side, the four pooling macros in two columns facing the lane channel in
 the middle, the drain in the east band, and the M7 to M9 power mesh over the
 whole core.
 
+## Release 1.2 in progress: ECO 1, spread tables
+
+Release 1.2 adds ECO 1, which lets a table spread its rows over both request
+ports (bit 57 of the configuration record, design specification, section 10).
+It is made as an ECO on the frozen database of release 1.1. The frozen RTL,
+model, testbench and flow scripts are unchanged, so `make` still rebuilds
+run Layout 5. The patches in `eco/` are applied to a copy in
+`build/eco1/source`, `make eco1` resynthesizes that copy with the frozen
+settings and runs the ECO 1 stage (`flow/eco/eco1.tcl`) on the final database,
+and `signoff/ebp_eco1.toml` signs the result off with the same locked limits,
+a `[frozen]` table and goals of its own.
+
+Release 1.2 is not signed off yet. The ECO was developed on a copy of the run
+Layout 5 database in three trials (run record ECO 1 trials), and the release
+run, run ECO 1 (`make signoff` and `make release` from a clean checkout), has
+not been made, so there is no tag `v1.2`. On the database of trial C,
+`signoff run signoff/ebp_eco1.toml --only logic,timing,layout,decks` passed
+every check but the frozen comparison, whose first exception list named
+cells that the comparison does not count. With the list corrected, the frozen
+check passed alone on the same database. The table gives the targets of the
+ECO database against trial C.
+
+| Target | Specification | Trial C | Source |
+|---|---|---|---|
+| Setup at SS, func | slack >= 0 | +2.8 ps | sign-off |
+| Setup lost by the ECO | at most 10 ps against +14.5 ps | 11.7 ps, missed | sign-off of Layout 5 and trial C |
+| Hold at FF, both modes | slack >= 0 | +2.2 ps (SS +17.9 ps) | sign-off |
+| `cells_moved`, `cells_added`, `cells_removed` | 0, at most 300, 0 | 0, 90, 0 | sign-off figures |
+| `nets_rerouted` | at most 750 (2% of signal nets is 1,051) | 496 | sign-off figures |
+| Frozen ports, pins, outline, placement, clock tree, M8 and M9 | unchanged, 16 new clock sinks excepted | pass | sign-off |
+| Equivalence, RTL against netlist | proved | pass, pass | sign-off |
+| Routing, DRC, LVS, IR drop | as release 1.1 | pass; 1.16% | sign-off |
+| Scan | 8 chains of 1,117 and 1,118, shift through every chain | pass | own check |
+| Four-state simulation, SLVT share, floorplan | as release 1.1 | pass | own checks |
+
+Open for release 1.2: the setup loss of 11.7 ps against the 10 ps margin
+(listed in `signoff/pending`), the bench, coverage, mutants, gate-level runs
+and faults of `ebp_eco1` in a full sign-off run, the hand-off views of the ECO
+database and their check, and run ECO 1 itself.
+
 ## Release 1.1
 
 Release 1.1 is commit 16f79a7 (tag `v1.1`), and the commit after it only
@@ -164,12 +204,15 @@ placed database, and `signoff run --early` on it. It ends with a line
 | `make synth` | ORFS synthesis into `build/ebp/results/1_2_yosys.v` |
 | `make place` | floorplan, grid, scan swap and stitch, port buffers, placement: `3_place.odb` |
 | `make layout` | clock tree, global and detailed route, the ECO stages, fill, final database and GDS |
-| `make views`, `make view-check` | the hand-off views, and their check against the sign-off run |
-| `make signoff` | the layout, the views, `signoff run` and every own check, each run whatever the others gave |
-| `make release` | `signoff run --release`, with the slow faults |
+| `make views`, `make view-check` | the hand-off views of the build that `HANDOFF` names (`eco1` by default, `ebp` for release 1.1), and their check against that build's sign-off run |
+| `make signoff` | for the frozen database and the ECO's: the layout, the views, `signoff run` and every own check, each run whatever the others gave |
+| `make release` | `signoff run --release` of both configurations, with the slow faults |
 | `make checks` | scan chain order and shift, `scan_en` tree, four-state simulation, SLVT share, layer RC correlation, stage margins |
 | `make scan-enable` | levels, buffers and arrivals of the `scan_en` tree at SS and FF, against its delay limits |
 | `make bench`, `make mutants` | `signoff run` of the bench, with coverage and mutants |
+| `make eco1-bench`, `make eco1-mutants` | the same for ECO 1 (`signoff/ebp_eco1.toml`) on the patched copy in `build/eco1/source` |
+| `make eco1-faults` | the design faults of `tests/faults` moved onto the patched copy, each checked to apply there |
+| `make eco1-checks`, `make eco1-check-floorplan`, `make eco1-clock-report` | the own checks on the ECO database and the patched RTL |
 | `make early` | `signoff run --early` on the placed database |
 | `make records`, `make rc-fit-refresh` | copy the last run's tables into `runs/`; fit the layer RC again and put it into the flow |
 
