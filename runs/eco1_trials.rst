@@ -175,9 +175,19 @@ way). The closest path in sign-off is the one of section 4, through the
 selection of the odd-row port. The closest hold path at FF is the scan link
 into ``stage2_valid`` of section 4, at +2.2 ps.
 
-Not run on trial C: the gate-level bench runs, the faults (the spread fault
-``eco/faults/spread_wrong_table.patch`` among them), the goals as a check,
-the record check, the hand-off views and their check, and ``make release``.
+The spread fault (``eco/faults/spread_wrong_table.patch``), planted by hand
+in a scratch copy of the patched sources, failed the run that its entry names:
+
+::
+
+   FAIL  bench        14 of 15 items passed, 65 s
+           fail run/test=spread+spreadtoggle+spreadstall+spreadreset: BENCH FAIL request for
+           address d3cd0f8cd0 on port 0, its record is expected on port 1 (table 0,
+           descriptor port 0, spread 1, row 000008a5)
+
+Not run on trial C: the gate-level bench runs, the faults as the sign-off
+command plants them, the goals as a check, the record check, the hand-off
+views and their check, and ``make release``.
 The names of two new nets inside the select carried a hierarchy divider, so
 the flow's own timer and clock report dropped their parasitics (STA-1650).
 The stage now names new nets without one. Sign-off extracts the layout
