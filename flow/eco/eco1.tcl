@@ -442,6 +442,27 @@ foreach name [dict keys $free_nets] {
 }
 puts "eco1: repair may change [llength $new_insts] cells and [dict size $free_nets] nets"
 
+# The new logic lies on the block's closest path (the head record's port),
+# so each new gate with a low-Vt twin that the flow may use takes it before
+# repair. Registers keep the flow's flops.
+set lvt_swaps 0
+foreach inst $new_insts {
+  set master [[$inst getMaster] getName]
+  if {[string match {[DS]DF*} $master] || [string match ICG* $master]} continue
+  if {![regexp {^(.*)_ASAP7_75t_R$} $master -> base]} continue
+  set twin_name ${base}_ASAP7_75t_L
+  set barred 0
+  foreach pattern $::flow(DONT_USE_CELLS) {
+    if {[string match $pattern $twin_name]} { set barred 1 }
+  }
+  set twin [$db findMaster $twin_name]
+  if {!$barred && $twin ne "NULL"} {
+    $inst swapMaster $twin
+    incr lvt_swaps
+  }
+}
+puts "eco1: $lvt_swaps new gates take the low-Vt twin before repair"
+
 estimate_parasitics -placement
 report_stage_timing "placement estimates, before repair"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
@@ -450,8 +471,68 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 # Only Vt swaps and sizing, since buffering, cloning and load splitting can
 # put a new pin on a frozen net that feeds the new logic.
 repair_timing -setup -setup_margin $eco_repair_setup_margin -sequence {vt_swap sizeup} -verbose
+
+# The select adds a gate to the frozen port path, which had about 44 ps of
+# slack, and the odd-row port's mux runs beside it, so sizing the new cells
+# alone leaves both a few ps short of the stage's margin. The frozen cells on
+# the paths through the new logic may take a low-Vt twin in place: the Vt
+# flavours of a cell share footprint, pins and pin access, so the frozen
+# placement and wires stay, and the sign-off's [frozen] table counts such a
+# cell as resized, not moved. The cone runs from the new cells forward to
+# the registers, macros and ports that they reach, and backward from their
+# data inputs to the registers that feed them. Clock and scan_en trees stay
+# out of it.
+proc cone_stop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [is_flop $master] || [string match ICG* [$master getName]] ||
+                [regexp {^(clkbuf|delaybuf|scan_en)} [$inst getName]]}]
+}
+set cone {}
+set queue {}
+foreach inst $new_insts {
+  lappend queue $inst forward $inst backward
+}
+while {[llength $queue]} {
+  lassign $queue inst direction
+  set queue [lrange $queue 2 end]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set next {}
+    if {$direction eq "forward" && [$iterm isOutputSignal]} {
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} { lappend next [$other getInst] }
+      }
+    } elseif {$direction eq "backward" && [$iterm isInputSignal] &&
+              [lsearch -exact {CLK SE SI} [[$iterm getMTerm] getName]] < 0} {
+      set driver [driver_of $net]
+      if {$driver ne ""} { lappend next [$driver getInst] }
+    }
+    foreach other $next {
+      set name [$other getName]
+      if {![dict exists $frozen_insts $name] || [cone_stop $other]} continue
+      if {[dict exists $cone $name $direction]} continue
+      dict set cone $name $direction 1
+      lappend queue $other $direction
+    }
+  }
+}
+foreach name [dict keys $cone] {
+  unset_dont_touch [get_cells $name]
+}
+puts "eco1: [dict size $cone] frozen cells on the paths through the new logic may take a low-Vt twin"
+repair_timing -setup -setup_margin $eco_repair_setup_margin -sequence {vt_swap} -verbose
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
+set resized {}
+foreach name [dict keys $cone] {
+  set inst [$block findInst $name]
+  set before [lindex [dict get $frozen_insts $name] 0]
+  if {[[$inst getMaster] getName] ne $before} {
+    lappend resized [list $name $before [[$inst getMaster] getName]]
+  }
+}
+puts "eco1: [llength $resized] frozen cells took a low-Vt twin"
 
 # Hold repair cannot buffer ahead of a frozen cell's pin while the frozen
 # cells are held, so each scan link that misses hold gets delay buffers
@@ -680,6 +761,10 @@ foreach inst $new_insts {
 foreach name [lsort $removed] {
   puts $handle "removed $name [lindex [dict get $frozen_insts $name] 0]"
 }
+foreach entry [lsort -index 0 $resized] {
+  lassign $entry name before after
+  puts $handle "resized $name $before $after"
+}
 close $handle
 
 # Boxes of the new cells in microns, for the layout picture
@@ -693,6 +778,7 @@ close $handle
 write_summary 6_eco1 [concat [timing_figures] [utilization_figures] \
   [list frozen_setup_ss_ps [format %.1f $frozen_setup] setup_loss_ps [format %.1f $loss] \
         setup_margin_ps $eco_setup_loss cells_added [llength $new_insts] cells_removed [llength $removed] \
+        cells_resized [llength $resized] \
         hold_buffers $hold_buffers repair_buffers $repair_buffers \
         fill_displaced [llength $displaced] nets_routed [dict size $touched] \
         antenna_violations $antenna_violations]]
