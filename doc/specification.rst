@@ -1250,10 +1250,13 @@ below.
    to. The spread flip-flops are ``SDFH`` scan flip-flops from the start, on
    their descriptors' gated clocks, and are stitched into the chains
    (section 10.4). The chain list is rewritten.
-4. Set every frozen cell and net dont-touch, and run ``repair_timing`` on
-   placement estimates with a setup margin of 15 ps, restricted to Vt swaps
-   and sizing. Buffering, cloning or splitting loads can put a new pin on a
-   frozen net that the new logic reads, which the dont-touch nets refuse.
+4. Give each new gate its LVT twin. Set every frozen cell and net
+   dont-touch, and run ``repair_timing`` on placement estimates with a setup
+   margin of 15 ps, restricted to Vt swaps and sizing of the new cells.
+   Buffering, cloning or splitting loads can put a new pin on a frozen net
+   that the new logic reads, which the dont-touch nets refuse. Then free the
+   frozen cells on the paths through the new logic (the cone of section
+   10.3) for Vt swaps alone, with the same margin.
 5. Put delay buffers ahead of the scan inputs that miss hold (section 10.4).
 6. Take all fill out, and legalize the new cells with every frozen cell
    locked. The frozen flow routed the block before its fill went in, so the
@@ -1265,10 +1268,25 @@ below.
    ``ECO1_FILLER_*``. Fill cells that a new cell covers are the displaced
    fill.
 9. Check routing, legal placement, antennas and the power grid, extract, and
-   write the final database, DEF, netlist, SPEF and GDS.
+   write the routed ECO database and its SPEF.
 10. Write the stage summary: setup and hold with the flow's timer, the setup
-    loss against the frozen database, cells added and removed, displaced fill
-    and nets routed.
+    loss against the frozen database, cells added, removed and swapped,
+    displaced fill and nets routed.
+11. On the extraction of the routed ECO database, swap the Vt of the new
+    cells and of the frozen cells of the cone, aiming at 12 ps of setup
+    slack with the flow's timer. The resizer chooses the swaps in a session
+    of its own, because its swaps drop the wires of the nets on the cell, and
+    a second session makes them directly on the database, as the Vt-swap
+    stage of the frozen flow does (section 8). The delay buffers of step 5,
+    the registers and the clock and ``scan_en`` trees do not swap.
+12. Check routing, legal placement and the power grid again, extract, and
+    write the final database, DEF, netlist, SPEF and GDS, with a summary of
+    the swaps and the setup loss.
+
+The Vt flavours of an ASAP7 cell share footprint, pins and pin access, so a
+swap keeps the cell's place and every wire. The sign-off's comparison with
+the frozen database counts a frozen cell that swapped as resized, not as
+moved or removed.
 
 10.6 Targets
 ------------
@@ -1285,9 +1303,10 @@ Goal                 Ceiling  Derivation
                               keeps its name and place
 ``cells_added``      300      the 83 cells of the new logic in the trial synthesis, with the
                               hold and repair buffers and the rest to spare (90 in trial C)
-``cells_removed``    0        no logic is removed and repair changes no frozen cell. The
-                              command does not count fill, so the 137 fill cells that the new
-                              cells cover in trial C count as none
+``cells_removed``    0        no logic is removed, and a frozen cell is at most swapped to
+                              another Vt in place, which the command counts as resized. It
+                              does not count fill, so the fill cells that the new cells cover
+                              (137 in trial C) count as none
 ``nets_rerouted``    750      the 144 nets that the stage routes again (every net with a pin
                               on a new cell, counted once) and the neighbours that the router
                               moves to fit them, 352 in trial C (496 in all), with half again

@@ -80,13 +80,15 @@ $(ECO1_OBJECTS)/eco1_plan.tcl: $(ECO1_RESULTS)/1_synth.v $(EBP_RESULTS)/1_synth.
 # incremental global route sees every net that the edits touch. The outline
 # was sized from the frozen synthesis, whose summary the floorplan check of
 # the ECO database reads.
-$(ECO1_RESULTS)/6_final.odb: $(EBP_FINAL)/ebp_final.odb $(EBP_RESULTS)/6_final.spef $(EBP_RESULTS)/scan_chains.txt \
-    $(ECO1_OBJECTS)/eco1_plan.tcl $(EBP_ROOT)/flow/eco/eco1.tcl
+ECO1_ENV = cd $(EBP_ROOT) && \
+  FLOW_VARS=$(EBP_OBJECTS)/flow_vars.tcl SDC_FILE=$(EBP_SDC) \
+  RESULTS_DIR=$(ECO1_RESULTS) REPORTS_DIR=$(ECO1_REPORTS)
+
+$(ECO1_RESULTS)/6_eco1.odb: $(EBP_FINAL)/ebp_final.odb $(EBP_RESULTS)/6_final.spef $(EBP_RESULTS)/scan_chains.txt \
+    $(ECO1_OBJECTS)/eco1_plan.tcl $(EBP_ROOT)/flow/eco/eco1.tcl $(EBP_ROOT)/flow/eco/eco1_cone.tcl
 	@mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS) $(ECO1_REPORTS)
 	@echo "stage 6_eco1: log in $(ECO1_LOGS)/6_eco1.log"
-	@cd $(EBP_ROOT) && \
-	  FLOW_VARS=$(EBP_OBJECTS)/flow_vars.tcl SDC_FILE=$(EBP_SDC) \
-	  RESULTS_DIR=$(ECO1_RESULTS) REPORTS_DIR=$(ECO1_REPORTS) \
+	@$(ECO1_ENV) \
 	  ECO_START_ODB=$(EBP_FINAL)/ebp_final.odb ECO_START_SPEF=$(EBP_RESULTS)/6_final.spef \
 	  ECO_PLAN=$(ECO1_OBJECTS)/eco1_plan.tcl ECO_CHAINS_IN=$(EBP_RESULTS)/scan_chains.txt \
 	  /usr/bin/time -f "6_eco1: %e s wall, %M kB" -o $(ECO1_LOGS)/6_eco1.time \
@@ -94,6 +96,27 @@ $(ECO1_RESULTS)/6_final.odb: $(EBP_FINAL)/ebp_final.odb $(EBP_RESULTS)/6_final.s
 	  { tail -n 30 $(ECO1_LOGS)/6_eco1.log; echo "stage 6_eco1 FAILED"; exit 1; }
 	@cat $(ECO1_LOGS)/6_eco1.time
 	cp $(EBP_REPORTS)/1_synth.summary $(ECO1_REPORTS)/1_synth.summary
+
+# Vt swaps on the extraction of the routed ECO database: the resizer chooses
+# them in one session, and a second makes them on the database and writes
+# the final database, DEF, netlist and SPEF.
+$(ECO1_RESULTS)/6_eco1_vt_swaps.txt: $(ECO1_RESULTS)/6_eco1.odb $(EBP_ROOT)/flow/eco/eco1_vt.tcl $(EBP_ROOT)/flow/eco/eco1_cone.tcl
+	@echo "stage 6_eco1_vt, choice: log in $(ECO1_LOGS)/6_eco1_vt_choose.log"
+	@rm -f $@
+	@$(ECO1_ENV) ECO1_VT_STEP=choose \
+	  /usr/bin/time -f "6_eco1_vt choice: %e s wall, %M kB" -o $(ECO1_LOGS)/6_eco1_vt_choose.time \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) $(EBP_ROOT)/flow/eco/eco1_vt.tcl > $(ECO1_LOGS)/6_eco1_vt_choose.log 2>&1 || \
+	  { tail -n 30 $(ECO1_LOGS)/6_eco1_vt_choose.log; echo "stage 6_eco1_vt choice FAILED"; rm -f $@; exit 1; }
+	@test -f $@ || { echo "stage 6_eco1_vt choice wrote no swap list"; exit 1; }
+	@cat $(ECO1_LOGS)/6_eco1_vt_choose.time
+
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_eco1_vt_swaps.txt
+	@echo "stage 6_eco1_vt: log in $(ECO1_LOGS)/6_eco1_vt.log"
+	@$(ECO1_ENV) \
+	  /usr/bin/time -f "6_eco1_vt: %e s wall, %M kB" -o $(ECO1_LOGS)/6_eco1_vt.time \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) $(EBP_ROOT)/flow/eco/eco1_vt.tcl > $(ECO1_LOGS)/6_eco1_vt.log 2>&1 || \
+	  { tail -n 30 $(ECO1_LOGS)/6_eco1_vt.log; echo "stage 6_eco1_vt FAILED"; exit 1; }
+	@cat $(ECO1_LOGS)/6_eco1_vt.time
 
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb $(EBP_OBJECTS)/backend_vars.tcl $(EBP_FLOW_DIR)/scripts/stream.py
 	cd $(EBP_ROOT) && GDS_ALLOW_EMPTY='fake.*' \

@@ -20,6 +20,7 @@ set frozen_setup [sta::worst_slack -max -corner slow]
 set block [ord::get_db_block]
 set db    [ord::get_db]
 source $::env(ECO_PLAN)
+source [file join [file dirname [info script]] eco1_cone.tcl]
 set unit $eco_plan(unit)
 
 # ---------------------------------------------------------------- settings
@@ -482,50 +483,20 @@ repair_timing -setup -setup_margin $eco_repair_setup_margin -sequence {vt_swap s
 # the registers, macros and ports that they reach, and backward from their
 # data inputs to the registers that feed them. Clock and scan_en trees stay
 # out of it.
-proc cone_stop {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master isBlock] || [is_flop $master] || [string match ICG* [$master getName]] ||
-                [regexp {^(clkbuf|delaybuf|scan_en)} [$inst getName]]}]
-}
-set cone {}
-set queue {}
+set new_names {}
 foreach inst $new_insts {
-  lappend queue $inst forward $inst backward
+  dict set new_names [$inst getName] 1
 }
-while {[llength $queue]} {
-  lassign $queue inst direction
-  set queue [lrange $queue 2 end]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set next {}
-    if {$direction eq "forward" && [$iterm isOutputSignal]} {
-      foreach other [$net getITerms] {
-        if {[$other isInputSignal]} { lappend next [$other getInst] }
-      }
-    } elseif {$direction eq "backward" && [$iterm isInputSignal] &&
-              [lsearch -exact {CLK SE SI} [[$iterm getMTerm] getName]] < 0} {
-      set driver [driver_of $net]
-      if {$driver ne ""} { lappend next [$driver getInst] }
-    }
-    foreach other $next {
-      set name [$other getName]
-      if {![dict exists $frozen_insts $name] || [cone_stop $other]} continue
-      if {[dict exists $cone $name $direction]} continue
-      dict set cone $name $direction 1
-      lappend queue $other $direction
-    }
-  }
-}
-foreach name [dict keys $cone] {
+set cone [eco1_cone $new_names]
+foreach name $cone {
   unset_dont_touch [get_cells $name]
 }
-puts "eco1: [dict size $cone] frozen cells on the paths through the new logic may take a low-Vt twin"
+puts "eco1: [llength $cone] frozen cells on the paths through the new logic may take a low-Vt twin"
 repair_timing -setup -setup_margin $eco_repair_setup_margin -sequence {vt_swap} -verbose
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 set resized {}
-foreach name [dict keys $cone] {
+foreach name $cone {
   set inst [$block findInst $name]
   set before [lindex [dict get $frozen_insts $name] 0]
   if {[[$inst getMaster] getName] ne $before} {
@@ -721,22 +692,22 @@ if {$antenna_violations != 0} {
 }
 check_grid
 if {[catch {finish_stage 6_eco1} message]} {
-  write_db [file join $::results_dir 6_final-failed.odb]
+  write_db [file join $::results_dir 6_eco1-failed.odb]
   error $message
 }
 
 # ---------------------------------------------------------------- outputs
 
-set staged [file join $::results_dir 6_final.odb.partial]
+# The routed ECO database and its extraction; the Vt swaps of the next two
+# sessions (eco1_vt.tcl) make the final database from them.
+set staged [file join $::results_dir 6_eco1.odb.partial]
 write_db $staged
-write_def [file join $::results_dir 6_final.def]
-write_verilog -remove_cells [physical_only_masters] [file join $::results_dir 6_final.v]
-extract_and_annotate [file join $::results_dir 6_final.spef]
+extract_and_annotate [file join $::results_dir 6_eco1.spef]
 
 report_stage_timing "extracted, after the ECO"
 set setup [sta::worst_slack -max -corner slow]
 set loss [expr {$frozen_setup - $setup}]
-puts [format "eco1: setup %.1f ps, frozen %.1f ps, loss %.1f ps (margin %.1f ps)" $setup $frozen_setup $loss $eco_setup_loss]
+puts [format "eco1: setup %.1f ps, frozen %.1f ps, loss %.1f ps (margin %.1f ps), before the Vt swaps of eco1_vt.tcl" $setup $frozen_setup $loss $eco_setup_loss]
 if {$loss > $eco_setup_loss} {
   puts "eco1: setup loss over the stage margin"
 }
@@ -746,13 +717,13 @@ foreach inst $new_insts {
   lappend new_names [$inst getName]
 }
 report_checks -path_delay max -through [get_cells $new_names] -group_path_count 10 \
-  -format full_clock_expanded > [file join $::reports_dir 6_eco1_setup.rpt]
+  -format full_clock_expanded > [file join $::reports_dir 6_eco1_routed_setup.rpt]
 report_checks -path_delay min -through [get_cells $new_names] -group_path_count 10 \
-  -format full_clock_expanded > [file join $::reports_dir 6_eco1_hold.rpt]
+  -format full_clock_expanded > [file join $::reports_dir 6_eco1_routed_hold.rpt]
 report_checks -path_delay max -group_path_count 50 -format full_clock_expanded \
-  > [file join $::reports_dir 6_final_setup.rpt]
+  > [file join $::reports_dir 6_eco1_routed_all_setup.rpt]
 report_checks -path_delay min -group_path_count 50 -format full_clock_expanded \
-  > [file join $::reports_dir 6_final_hold.rpt]
+  > [file join $::reports_dir 6_eco1_routed_all_hold.rpt]
 
 set handle [open [file join $::reports_dir 6_eco1_cells.txt] w]
 foreach inst $new_insts {
@@ -783,5 +754,5 @@ write_summary 6_eco1 [concat [timing_figures] [utilization_figures] \
         fill_displaced [llength $displaced] nets_routed [dict size $touched] \
         antenna_violations $antenna_violations]]
 
-file rename -force $staged [file join $::results_dir 6_final.odb]
-puts "6_eco1: wrote [file join $::results_dir 6_final.odb]"
+file rename -force $staged [file join $::results_dir 6_eco1.odb]
+puts "6_eco1: wrote [file join $::results_dir 6_eco1.odb]"
