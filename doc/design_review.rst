@@ -336,11 +336,14 @@ by their run record. Checks without a recorded run yet are marked as planned.
      - medium
      - The select is a module of its own behind the frozen port net, and the
        frozen, repaired logic is kept. The margin is judged against the path
-       slacks through the port bit on the database of run Layout 5, and
-       repair may change only the new cells (design specification,
-       sections 10.2, 10.3 and 10.7).
+       slacks through the port bit on the database of run Layout 5. Repair
+       may size the new cells and swap the Vt of the new cells and of the
+       frozen cells on the paths through them, in place, on placement
+       estimates and again on the extraction of the routed ECO database
+       (design specification, sections 10.2, 10.3, 10.5 and 10.7).
      - Sign-off setup of trial C: +2.8 ps at SS, a loss of 11.7 ps against
-       the 10 ps margin, which is open (run record ECO 1 trials)
+       the 10 ps margin; of trial H after the Vt swaps on its extraction:
+       +15.9 ps, a gain of 1.4 ps (run record ECO 1 trials, section 6)
    * - DR-23
      - The spread flip-flops' data inputs are new short paths from the head
        record, and the resynthesized cones were to replace cones whose hold

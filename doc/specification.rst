@@ -1172,12 +1172,21 @@ descriptor selection and the address pipeline. Those nets stay frozen and
 repair cannot buffer them, so their extra delay is judged only by the timing
 of the ECO database.
 
-The repair of section 10.5 swaps the Vt of new cells and sizes them, and
-changes nothing else. In trial C, setup on placement estimates went from
--44.3 ps before that repair to +10.3 ps after it, with 17 cells swapped to LVT
-and 4 sized up. The selection of the odd-row ports starts from the head
-record's table field 90 ps later than the frozen port selection ends, and it
-stays the closest path of the block.
+The select adds one gate on both of its sides: after the frozen port
+selection, and after the new selection of the odd-row port, which starts
+from the same table bits. Each side came within a few ps of the other in
+the trials, and no other form of the select was faster from the frozen side
+than the AO21 (run record ECO 1 trials, section 6). The repair of section
+10.5 therefore swaps the Vt of the new cells and sizes them, and swaps the
+Vt of the frozen cells on the paths through the new logic: the cone from the
+new cells forward to the registers, macros and ports that they reach, and
+backward from their data inputs to the registers that feed them, without the
+clock and ``scan_en`` trees (308 frozen cells in trial H). It repairs first
+on placement estimates, and then chooses further swaps on the extraction of
+the routed ECO database, because the estimates read the new selection's
+routed nets better than the extraction (trial H: +15.1 ps on estimates,
+-1.6 ps extracted, +12.9 ps after the swaps on the extraction). A Vt swap
+keeps the cell's footprint, pins and wires, so it moves nothing.
 
 The frozen, repaired logic is kept because the first trial, which carried the
 resynthesized fan-in cones of the 33 registers and both outputs into the
@@ -1344,10 +1353,10 @@ no cell on it changes. The block's WNS therefore falls only where the select,
 the added loads on the head record's bits or the detours of the rerouted nets
 take a path below +14.5 ps. The closest path through the port bit had +48.0 ps
 in run Layout 5 (section 10.3). The repair of the new logic keeps 15 ps of
-setup margin on placement estimates, because those estimates read the head
-record's path better than the extraction of the routed database, and the loss
-between them is not repaired. A loss above 10 ps is
-reported in the stage summary and fails the stage-margin check.
+setup margin on placement estimates, and the Vt swaps on the extraction aim
+at 12 ps with the flow's timer, which read the closest path of trial C 3.6 ps
+better than sign-off. A loss above 10 ps is reported in the summaries of the
+ECO 1 stage and of its Vt swaps, and fails the stage-margin check.
 
 Hold must stay at 0 ps or more at FF and SS in both modes. The closest hold
 path of release 1.1 runs from the index front end's head entry into the first
@@ -1366,8 +1375,9 @@ release 1.1. The ports, pins, pin order, outline, placement and clock tree must
 be kept, and so must layers M8 and M9, which carry only the power grid. The
 clock tree keeps its cells and their places, and the gated clock of each
 descriptor gains one clock pin. The comparison counts no added cell and no
-fill as a change, and no frozen cell is removed or moved, so the only
-exception is the one in the table.
+fill as a change, no frozen cell is removed or moved, and a frozen cell that
+swapped its Vt in place is counted as resized, which the kept items allow, so
+the only exception is the one in the table.
 
 =============================================  =================================================
 Exception                                      Reason

@@ -7,7 +7,7 @@ ECO 1 trials: spread tables on the Layout 5 database
 
 The ECO 1 stage was developed on a copy of the Layout 5 build, in which every
 result of the frozen flow had been made by run Layout 5 and none was made
-again. Three trials of the stage ran there with ``THREADS=8``, from working
+again. Eight trials of the stage ran there with ``THREADS=8``, from working
 files that were not yet committed, so they name no commit. Each trial
 resynthesized the patched RTL with the frozen settings and ran the ECO 1
 stage as one OpenROAD session from the final database of Layout 5. The table
@@ -21,7 +21,11 @@ Layout 5 (start)  --           --          --           +11.7 ps   +9.7 ps   +34
 A, whole cones    217          122         368          -179.3 ps  -26.8 ps  -28.1 ps  64 min
 B, select module  103          0           142          -8.1 ps    +3.5 ps   +17.3 ps  61 min
 C, final method   90           0           144          +6.4 ps    +2.0 ps   +17.9 ps  58 min
+H, cone Vt swaps  90           0           144          -1.6 ps    +2.4 ps   +15.8 ps  59 min
+H + Vt swaps      90           0           144          +12.9 ps   +2.4 ps   +15.8 ps  4 min
 ================  ===========  ==========  ===========  =========  ========  ========  ==========
+
+Trials D to G stopped early and have no row (section 6).
 
 2. Trial A: whole cones
 =======================
@@ -193,7 +197,105 @@ the flow's own timer and clock report dropped their parasitics (STA-1650).
 The stage now names new nets without one. Sign-off extracts the layout
 itself and was not affected.
 
-6. Clock skew of Layout 5
+6. Trials D to H and the Vt swaps on the extraction
+===================================================
+
+Trial C lost 11.7 ps of setup at sign-off against the 10 ps margin of the
+stage. Five more trials ran on the same copy of the Layout 5 build, from
+working files, with ``THREADS=8``; the last ran through routing and was then
+given the Vt swaps of a new step on its extraction. A what-if in the flow's
+timer on the routed database of trial C showed why both halves of the select
+mattered: through the frozen port selection (``_05759_``, on pin ``A1`` of
+the select's AO21) the closest path had +7.8 ps, and through the odd-row
+selection (on pin ``B``, after the AND2) +6.4 ps. Sizing the select, its AND2
+or the last gate of the odd-row selection up or down gained nothing on either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Trial
+     - Change against trial C
+     - Setup SS, flow's timer
+   * - D
+     - pin swaps and buffering allowed in the repair of the new cells, with
+       20 ps of margin
+     - stopped: ODB-0372 on the frozen driver's new net
+   * - E
+     - AND2 and AO21 of the select merged into an AO22; new gates LVT
+       before repair
+     - +3.8 ps on placement estimates, stopped
+   * - F
+     - select as three NAND2
+     - +2.7 ps on estimates, stopped
+   * - G
+     - select and the frozen AO21 ``_05759_`` merged into one AO322
+     - +5.3 ps on estimates, stopped
+   * - H
+     - new gates LVT before repair; the frozen cells on the paths through
+       the new logic may swap Vt in place
+     - +15.1 ps on estimates, -1.6 ps extracted
+   * - H, Vt swaps
+     - Vt swaps chosen on the extraction of H's routed database
+     - +12.9 ps extracted
+
+Trial C's placement estimates after repair read +10.3 ps, so trials E to G
+were stopped once their estimates read worse. In each the closest path came
+through the frozen port selection, and that side read worse than with the
+AO21 of trial C. On it the AO22 took 40.1 ps, the two NAND2 40.0 ps, and the
+AO322 60.5 ps, with the frozen gate before it 8.9 ps slower under the AO322's
+larger inputs.
+
+Trial H kept the select of trial C and freed 308 frozen cells on the paths
+through the new logic (the cone from the new cells forward to registers and
+backward from their data inputs, without clock and ``scan_en`` trees) for Vt
+swaps only. On estimates that repair swapped two of them and reached +15.1 ps,
+but after routing the flow's timer read -1.6 ps: the odd-row selection's
+buffer on the table bit (``eco1_07818``) had stayed a ``BUFx3``, since the
+estimates gave that side enough slack, and the routed path ran through it:
+
+::
+
+   658.9  ^ u_index_frontend/_1076_/Y (OA21x2_ASAP7_75t_R)     head record, table field
+   720.1  ^ u_request_steer/eco1_07818/Y (BUFx3_ASAP7_75t_L)   table bit for the odd-row selection
+   869.9  v u_request_steer/eco1_10268/Y (AO21x1_ASAP7_75t_L)  odd-row port selected
+   931.5  v u_request_steer/eco1_u_port_select_4/Y (AO21x2)    head_port, on the frozen net
+  1240.3  ^ u_request_steer/bag_issue_sample[7]$_DFFE_PP_/D    slack -1.6 ps
+
+From placement estimates to extraction the setup WNS fell by 3.9 ps in
+trial C and by 16.7 ps in trial H. The stage therefore gained a step on the
+extraction of the routed ECO database (design specification, section 10.5,
+steps 11 and 12): the resizer chooses Vt swaps among the new cells and the
+frozen cells of the same cone in a session of its own, aiming at 12 ps, and a
+second session makes them on the database, which keeps every place and wire.
+On trial H it swapped two frozen cells, the head record's table-bit gate
+``u_index_frontend/_1076_`` and the buffer ``u_request_steer/place2048`` in
+the frozen port selection, both RVT to LVT, and the flow's timer read
++12.9 ps, 1.2 ps above the frozen database. The choice took 67 s.
+
+``signoff run signoff/ebp_eco1.toml --only logic,timing,layout,decks`` on the
+database and GDS after those swaps passed all 22 checks that it ran. The table
+gives the figures against trial C.
+
+============================  ====================  =====================  ======================
+Figure                        ECO 1, trial C        Trial H, Vt swaps      Limit or goal
+============================  ====================  =====================  ======================
+Setup slack, func, SS         +2.8 ps               +15.9 ps               0, at most 10 ps lost
+Hold slack, FF, both modes    +2.2 ps               +2.4 ps                0
+Hold slack, SS, both modes    +17.9 ps              +15.8 ps               0
+Setup slack, shift, SS        +4,335 ps             +4,335 ps              0
+Cells added, removed, moved   90, 0, 0              90, 0, 0               300, 0, 0
+Cells resized                 --                    4                      --
+Nets rerouted                 496                   497                    750
+Static IR drop                1.16%                 1.16%                  3%
+============================  ====================  =====================  ======================
+
+Setup at SS gained 1.4 ps against run Layout 5 (+14.5 ps), so the stage's
+margin holds. The four resized cells are the frozen cells that swapped to
+LVT, two in the repair on estimates and two on the extraction; the frozen
+comparison counts them as resized, with no move and no removal.
+
+7. Clock skew of Layout 5
 =========================
 
 The clock reports of the two layouts give the register arrivals at SS by
