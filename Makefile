@@ -58,39 +58,56 @@ ci:
 
 # The whole sign-off of both databases: the frozen one of release 1.1 and
 # the ECO's. Each gets its views, the command with every check and the
-# project's own checks, each step run whatever the others gave. It takes
-# hours and runs outside CI.
+# project's own checks, each step run whatever the others gave. The two
+# lists run side by side, each into a log of its own under build/signoff,
+# and the stage-margin check of ECO 1, which reads both sign-off reports,
+# runs after them. The two sign-off runs take turns (a lock), because each
+# may write runs/signoff.csv. It takes hours and runs outside CI.
 SIGNOFF_STEPS := "views HANDOFF=ebp" layout-picture signoff-run "view-check HANDOFF=ebp" \
                  checks check-floorplan "check-floorplan FLOORPLAN_ODB=$(EBP_FINAL)/ebp_final.odb" \
                  "clock-report CHECK_ODB=$(EBP_FINAL)/ebp_final.odb CHECK_SPEF=$(EBP_RESULTS)/6_final.spef" \
                  stage-table unit-spread "unit-spread UNIT_ODB=$(EBP_RESULTS)/6_final.odb UNIT_SPEF=$(EBP_RESULTS)/6_final.spef"
 
 ECO1_SIGNOFF_STEPS := "views HANDOFF=eco1" eco1-picture eco1-signoff-run "view-check HANDOFF=eco1" \
-                      eco1-checks eco1-check-floorplan eco1-clock-report
+                      eco1-fourstate eco1-scan-shift eco1-scan-enable eco1-vt-share \
+                      eco1-check-floorplan eco1-clock-report
+
+# $(call signoff_steps,NAME,STEPS): the steps in turn, logged to
+# build/signoff/steps_NAME.log; fails if any step failed
+signoff_steps = ( rc=0; for step in $(2); do echo "==== signoff: $$step"; $(MAKE) --no-print-directory -k $$step || { rc=1; echo "==== signoff: $$step FAILED"; }; done; exit $$rc ) > $(SO_OUT)/steps_$(1).log 2>&1
 
 signoff: layout eco1
+	@mkdir -p $(SO_OUT)
+	@echo "==== signoff: ebp and ebp_eco1 side by side, logs in $(SO_OUT)/steps_ebp.log and $(SO_OUT)/steps_eco1.log"
 	@status=0; \
-	for step in $(SIGNOFF_STEPS) $(ECO1_SIGNOFF_STEPS); do \
-	  echo "==== signoff: $$step"; \
-	  $(MAKE) --no-print-directory -k $$step || { status=1; echo "==== signoff: $$step FAILED"; }; \
-	done; \
+	$(call signoff_steps,ebp,$(SIGNOFF_STEPS)) & ebp=$$!; \
+	$(call signoff_steps,eco1,$(ECO1_SIGNOFF_STEPS)) & eco1=$$!; \
+	wait $$ebp || status=1; wait $$eco1 || status=1; \
+	cat $(SO_OUT)/steps_ebp.log $(SO_OUT)/steps_eco1.log; \
+	echo "==== signoff: eco1-stage-margins"; \
+	$(MAKE) --no-print-directory eco1-stage-margins || { status=1; echo "==== signoff: eco1-stage-margins FAILED"; }; \
 	exit $$status
 
 # RECORD=1 renews the figures of ebp in runs/signoff.csv, and ECO1_RECORD=1
 # those of ebp_eco1, each for a commit of its own. Without them the runs
 # write only under build/.
 signoff-run:
-	$(SIGNOFF) run $(CONFIG) $(if $(RECORD),--record) --out $(SO_OUT)/ebp
+	@mkdir -p $(SO_OUT)
+	flock $(SO_OUT)/signoff-run.lock $(SIGNOFF) run $(CONFIG) $(if $(RECORD),--record) --out $(SO_OUT)/ebp
 
 eco1-signoff-run: eco1-faults
-	$(SIGNOFF) run $(ECO1_CONFIG) $(if $(ECO1_RECORD),--record) --out $(SO_OUT)/eco1
+	@mkdir -p $(SO_OUT)
+	flock $(SO_OUT)/signoff-run.lock $(SIGNOFF) run $(ECO1_CONFIG) $(if $(ECO1_RECORD),--record) --out $(SO_OUT)/eco1
 
-# Both configurations, each whatever the other gave
+# Both configurations side by side, each whatever the other gave, each
+# into a log of its own under build/signoff
 release:
+	@mkdir -p $(SO_OUT)
 	@status=0; \
-	for step in release-run eco1-release-run; do \
-	  $(MAKE) --no-print-directory $$step || status=1; \
-	done; \
+	$(MAKE) --no-print-directory release-run > $(SO_OUT)/release_ebp.log 2>&1 & ebp=$$!; \
+	$(MAKE) --no-print-directory eco1-release-run > $(SO_OUT)/release_eco1.log 2>&1 & eco1=$$!; \
+	wait $$ebp || status=1; wait $$eco1 || status=1; \
+	cat $(SO_OUT)/release_ebp.log $(SO_OUT)/release_eco1.log; \
 	exit $$status
 
 release-run:
