@@ -626,18 +626,20 @@ The timing models and every other hand-off view of release 1.2 are written by
 with the sign-off of ECO 1. The ECO was developed on a copy of the run
 Layout 5 database, and run ECO 1, which makes the release views from a clean
 checkout, has not been made yet. The table gives the sign-off figures of the
-last trial (trial C, run record ECO 1 trials) beside those of run Layout 5.
-Views were not written from trial C.
+last trial (trial H with the Vt swaps on its extraction, run record ECO 1
+trials) beside those of run Layout 5. Views were written from trial H on the
+development build, and their check passed every item but the sign-off
+verdict, which was that of a partial run (logic, timing, layout and decks).
 
 ============================================  ===================  ===========================
-Figure                                        Run Layout 5         ECO 1, trial C
+Figure                                        Run Layout 5         ECO 1, trial H
 ============================================  ===================  ===========================
-Setup WNS, ``func``, SS                       +14.5 ps             +2.8 ps
-Hold WNS, both modes, FF                      +9.9 ps              +2.2 ps
-Hold WNS, ``func``, SS                        +34.1 ps             +17.9 ps
+Setup WNS, ``func``, SS                       +14.5 ps             +15.9 ps
+Hold WNS, both modes, FF                      +9.9 ps              +2.4 ps
+Hold WNS, ``func``, SS                        +34.1 ps             +15.8 ps
 Clock latency and skew, SS                    349 ps, 67 ps        350 ps, 67 ps
-Port skew, larger of the two modes            38.1 ps              38.1 ps
-View check, port arcs better than sign-off    none                 not run
+Port skew, larger of the two modes            38.1 ps              38.2 ps
+View check, port arcs better than sign-off    none                 none (FF and SS)
 ============================================  ===================  ===========================
 
 The mean register arrival is the reference of the port budgets (section 4.1),

@@ -24,37 +24,42 @@ It is made as an ECO on the frozen database of release 1.1. The frozen RTL,
 model, testbench and flow scripts are unchanged, so `make` still rebuilds
 run Layout 5. The patches in `eco/` are applied to a copy in
 `build/eco1/source`, `make eco1` resynthesizes that copy with the frozen
-settings and runs the ECO 1 stage (`flow/eco/eco1.tcl`) on the final database,
-and `signoff/ebp_eco1.toml` signs the result off with the same locked limits,
-a `[frozen]` table and goals of its own.
+settings, runs the ECO 1 stage (`flow/eco/eco1.tcl`) on the final database
+and then the Vt swaps on its extraction (`flow/eco/eco1_vt.tcl`), and
+`signoff/ebp_eco1.toml` signs the result off with the same locked limits, a
+`[frozen]` table and goals of its own.
 
 Release 1.2 is not signed off yet. The ECO was developed on a copy of the run
-Layout 5 database in three trials (run record ECO 1 trials), and the release
-run, run ECO 1 (`make signoff` and `make release` from a clean checkout), has
-not been made, so there is no tag `v1.2`. On the database of trial C,
-`signoff run signoff/ebp_eco1.toml --only logic,timing,layout,decks` passed
-every check but the frozen comparison, whose first exception list named
-cells that the comparison does not count. With the list corrected, the frozen
-check passed alone on the same database. The table gives the targets of the
-ECO database against trial C.
+Layout 5 database in eight trials (run record ECO 1 trials). The release run,
+run ECO 1 (`make signoff` and `make release` from a clean checkout), has not
+been made, so there is no tag `v1.2`. On the database of the last trial,
+trial H with the Vt swaps on its extraction, `signoff run
+signoff/ebp_eco1.toml --only logic,timing,layout,decks` passed all 22 checks
+that it ran, and `--only lock,design,bench,coverage,mutants,gatesim,faults`
+passed those seven groups (its goals check had no layout figures in that
+run). The own checks of the ECO database passed on it too, and the view
+check passed every item but the verdict of that partial run. The table gives
+the targets of the ECO database against trial H.
 
-| Target | Specification | Trial C | Source |
+| Target | Specification | Trial H | Source |
 |---|---|---|---|
-| Setup at SS, func | slack >= 0 | +2.8 ps | sign-off |
-| Setup lost by the ECO | at most 10 ps against +14.5 ps | 11.7 ps, missed | sign-off of Layout 5 and trial C |
-| Hold at FF, both modes | slack >= 0 | +2.2 ps (SS +17.9 ps) | sign-off |
-| `cells_moved`, `cells_added`, `cells_removed` | 0, at most 300, 0 | 0, 90, 0 | sign-off figures |
-| `nets_rerouted` | at most 750 (2% of signal nets is 1,051) | 496 | sign-off figures |
+| Setup at SS, func | slack >= 0 | +15.9 ps | sign-off |
+| Setup lost by the ECO | at most 10 ps against +14.5 ps | none (1.4 ps gained) | sign-off of Layout 5 and trial H, `make eco1-stage-margins` |
+| Hold at FF, both modes | slack >= 0 | +2.4 ps (SS +15.8 ps) | sign-off |
+| `cells_moved`, `cells_added`, `cells_removed` | 0, at most 300, 0 | 0, 90, 0 (4 frozen cells swapped Vt in place) | sign-off figures |
+| `nets_rerouted` | at most 750 (2% of signal nets is 1,051) | 497 | sign-off figures |
 | Frozen ports, pins, outline, placement, clock tree, M8 and M9 | unchanged, 16 new clock sinks excepted | pass | sign-off |
 | Equivalence, RTL against netlist | proved | pass, pass | sign-off |
+| Bench, gate-level runs, coverage, mutants, faults | as release 1.1, with the spread run and the spread fault | 12 runs (15 items), 24 gate-level items, 10 faults, pass | sign-off |
 | Routing, DRC, LVS, IR drop | as release 1.1 | pass; 1.16% | sign-off |
 | Scan | 8 chains of 1,117 and 1,118, shift through every chain | pass | own check |
+| Clock tree | as release 1.1 | 375.6 ps insertion, 70.5 ps skew at SS | own clock report |
 | Four-state simulation, SLVT share, floorplan | as release 1.1 | pass | own checks |
 
-Open for release 1.2: the setup loss of 11.7 ps against the 10 ps margin
-(listed in `signoff/pending`), the bench, coverage, mutants, gate-level runs
-and faults of `ebp_eco1` in a full sign-off run, the hand-off views of the ECO
-database and their check, and run ECO 1 itself.
+Open for release 1.2: run ECO 1 itself, with its full sign-off of both
+configurations, `make release` of both, the release views from the ECO
+database and their check, and the record rows of `ebp_eco1` in
+`runs/signoff.csv`.
 
 ## Release 1.1
 
@@ -160,8 +165,9 @@ designers.
 
 The project needs the machine's EDA installation: Yosys with `read_slang`,
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform,
-OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout and the installed
-`signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from
+OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, `flock` (util-linux,
+used by `make signoff`) and the installed `signoff` command, which is the
+project's sign-off. Only `SIGNOFF PASS` from
 `signoff run signoff/ebp.toml` signs the block off. The project's own scripts
 cover only what that command does not measure: the scan chain order and shift
 through every chain, a four-state simulation after reset, the SLVT share, the
@@ -205,8 +211,8 @@ placed database, and `signoff run --early` on it. It ends with a line
 | `make place` | floorplan, grid, scan swap and stitch, port buffers, placement: `3_place.odb` |
 | `make layout` | clock tree, global and detailed route, the ECO stages, fill, final database and GDS |
 | `make views`, `make view-check` | the hand-off views of the build that `HANDOFF` names (`eco1` by default, `ebp` for release 1.1), and their check against that build's sign-off run |
-| `make signoff` | for the frozen database and the ECO's: the layout, the views, `signoff run` and every own check, each run whatever the others gave |
-| `make release` | `signoff run --release` of both configurations, with the slow faults |
+| `make signoff` | for the frozen database and the ECO's, side by side: the layout, the views, `signoff run` and every own check, each run whatever the others gave (logs in `build/signoff/steps_*.log`) |
+| `make release` | `signoff run --release` of both configurations side by side, with the slow faults |
 | `make checks` | scan chain order and shift, `scan_en` tree, four-state simulation, SLVT share, layer RC correlation, stage margins |
 | `make scan-enable` | levels, buffers and arrivals of the `scan_en` tree at SS and FF, against its delay limits |
 | `make bench`, `make mutants` | `signoff run` of the bench, with coverage and mutants |
