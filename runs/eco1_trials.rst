@@ -290,6 +290,18 @@ Nets rerouted                 496                   497                    750
 Static IR drop                1.16%                 1.16%                  3%
 ============================  ====================  =====================  ======================
 
+``--only lock,design,bench,coverage,mutants,gatesim,goals,faults`` on the
+same build passed the bench (15 items), coverage, the 24 gate-level items on
+the ECO netlist, mutants and the 10 faults; its goals check failed only
+because that run measured no layout figures. The four surviving mutants are
+those of run record Mutants 1, numbered 6, 17, 29 and 104 on the patched copy
+(the drain's bias register of context 0, the deep-cancellation limit of a
+drain bias adder, bit 6 of the written slot count, and the next-context
+pointer). The patch changes none of that logic, and the arguments there rest
+on timing that it keeps (one request every two cycles, the row beats of the
+return ports); they were argued again, not probed again, on the patched
+copy.
+
 Setup at SS gained 1.4 ps against run Layout 5 (+14.5 ps), so the stage's
 margin holds. The four resized cells are the frozen cells that swapped to
 LVT, two in the repair on estimates and two on the extraction; the frozen
