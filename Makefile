@@ -58,11 +58,14 @@ ci:
 
 # The whole sign-off of both databases: the frozen one of release 1.1 and
 # the ECO's. Each gets its views, the command with every check and the
-# project's own checks, each step run whatever the others gave. The two
-# lists run side by side, each into a log of its own under build/signoff,
-# and the stage-margin check of ECO 1, which reads both sign-off reports,
-# runs after them. The two sign-off runs take turns (a lock), because each
-# may write runs/signoff.csv. It takes hours and runs outside CI.
+# project's own checks, each step run whatever the others gave. Once the
+# frozen database is built, its steps start at once, beside the build of
+# the ECO database (log build/signoff/eco1_build.log), and the ECO's steps
+# follow that build. Each list logs to a file of its own under
+# build/signoff, and the stage-margin check of ECO 1, which reads both
+# sign-off reports, runs after them. The two sign-off runs take turns (a
+# lock), because each may write runs/signoff.csv. It takes hours and runs
+# outside CI.
 SIGNOFF_STEPS := "views HANDOFF=ebp" layout-picture signoff-run "view-check HANDOFF=ebp" \
                  checks check-floorplan "check-floorplan FLOORPLAN_ODB=$(EBP_FINAL)/ebp_final.odb" \
                  "clock-report CHECK_ODB=$(EBP_FINAL)/ebp_final.odb CHECK_SPEF=$(EBP_RESULTS)/6_final.spef" \
@@ -76,13 +79,16 @@ ECO1_SIGNOFF_STEPS := "views HANDOFF=eco1" eco1-picture eco1-signoff-run "view-c
 # build/signoff/steps_NAME.log; fails if any step failed
 signoff_steps = ( rc=0; for step in $(2); do echo "==== signoff: $$step"; $(MAKE) --no-print-directory -k $$step || { rc=1; echo "==== signoff: $$step FAILED"; }; done; exit $$rc ) > $(SO_OUT)/steps_$(1).log 2>&1
 
-signoff: layout eco1
+signoff: layout
 	@mkdir -p $(SO_OUT)
-	@echo "==== signoff: ebp and ebp_eco1 side by side, logs in $(SO_OUT)/steps_ebp.log and $(SO_OUT)/steps_eco1.log"
+	@echo "==== signoff: ebp beside the build of ebp_eco1, logs in $(SO_OUT)/steps_ebp.log, $(SO_OUT)/eco1_build.log and $(SO_OUT)/steps_eco1.log"
 	@status=0; \
 	$(call signoff_steps,ebp,$(SIGNOFF_STEPS)) & ebp=$$!; \
-	$(call signoff_steps,eco1,$(ECO1_SIGNOFF_STEPS)) & eco1=$$!; \
+	( $(MAKE) --no-print-directory eco1 > $(SO_OUT)/eco1_build.log 2>&1 || \
+	  { echo "==== signoff: eco1 build FAILED, see $(SO_OUT)/eco1_build.log" > $(SO_OUT)/steps_eco1.log; exit 1; }; \
+	  $(call signoff_steps,eco1,$(ECO1_SIGNOFF_STEPS)) ) & eco1=$$!; \
 	wait $$ebp || status=1; wait $$eco1 || status=1; \
+	tail -n 40 $(SO_OUT)/eco1_build.log; \
 	cat $(SO_OUT)/steps_ebp.log $(SO_OUT)/steps_eco1.log; \
 	echo "==== signoff: eco1-stage-margins"; \
 	$(MAKE) --no-print-directory eco1-stage-margins || { status=1; echo "==== signoff: eco1-stage-margins FAILED"; }; \

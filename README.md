@@ -211,7 +211,7 @@ placed database, and `signoff run --early` on it. It ends with a line
 | `make place` | floorplan, grid, scan swap and stitch, port buffers, placement: `3_place.odb` |
 | `make layout` | clock tree, global and detailed route, the ECO stages, fill, final database and GDS |
 | `make views`, `make view-check` | the hand-off views of the build that `HANDOFF` names (`eco1` by default, `ebp` for release 1.1), and their check against that build's sign-off run |
-| `make signoff` | for the frozen database and the ECO's, side by side: the layout, the views, `signoff run` and every own check, each run whatever the others gave (logs in `build/signoff/steps_*.log`) |
+| `make signoff` | for the frozen database and the ECO's: the layout, then the frozen database's views, `signoff run` and own checks beside the build of the ECO database, then the ECO's; each step runs whatever the others gave (logs in `build/signoff/steps_*.log` and `build/signoff/eco1_build.log`) |
 | `make release` | `signoff run --release` of both configurations side by side, with the slow faults |
 | `make checks` | scan chain order and shift, `scan_en` tree, four-state simulation, SLVT share, layer RC correlation, stage margins |
 | `make scan-enable` | levels, buffers and arrivals of the `scan_en` tree at SS and FF, against its delay limits |
