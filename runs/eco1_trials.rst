@@ -339,3 +339,62 @@ nothing in the flow holds the lane gates' branches to the register tree, so
 the skew follows where each gate's first buffer lands. The spread is inside
 the 80 ps target of the design specification (section 5.1).
 
+
+8. A clean-clone trial of the release run
+=========================================
+
+The release run of 1.2 (run ECO 1) was tried once from a clean clone of
+commit 12ec738 with an empty build folder, ``make signoff THREADS=8 RECORD=1
+ECO1_RECORD=1``, the command of that run. The trial ran on a machine of the
+same kind (15 cores, 48 GB) whose cores were about half as fast: with the
+same eight threads busy, each stage took longer than in run Layout 5.
+
+================  ===================  ===================
+Stage             Run Layout 5         Clean-clone trial
+================  ===================  ===================
+Synthesis         2 min                3 min
+Global placement  6 min                9 min
+Clock tree        6 min                9 min
+Global route      3 min                8 min
+Detailed route    88 min               186 min
+Whole layout      about 2 h            3 h 51 min
+================  ===================  ===================
+
+The detailed router used 7.3 cores on average (21 h 28 min of processor time
+in 2 h 55 min of routing), so it was not held back by other work. The
+frozen database repeated run Layout 5: the router's violations fell from
+16,380 to 2,176, 1,360, 31, 4, 4 and 0, and the flow's figures of every stage
+summary are those of the stage table in run record Layout 5 (detailed route
++1.9 ps, Vt swaps +11.7 ps, final +11.7 ps at SS, hold +9.7 ps at FF and
++34.1 ps at SS, 7,776.5 um2 of cells, clock insertion 374.5 ps and skew
+71.1 ps at SS).
+
+At that pace the run could not end within the time that one run has here, so
+``make signoff`` was changed: the frozen database's views, sign-off and own
+checks now start as soon as the layout is built, beside the build of the ECO
+database, and the ECO's steps follow that build. The trial was stopped in the
+resynthesis of the patched copy, moved to the commit with that change, and
+went on in the same build folder, where make found the layout up to date.
+Its later steps are therefore not those of a release run.
+
+On the new commit (30ea8fd) the frozen database's steps ran beside the ECO 1
+stage and all eleven passed in 67 minutes. ``signoff run signoff/ebp.toml
+--record`` ended ``SIGNOFF PASS ebp: 29 passed`` (frozen, antenna, rebuilt,
+levels and record not applicable) in 34 minutes, and its 18 figures
+were those of run Layout 5 in ``runs/signoff.csv`` to the last digit
+(setup +14.501 ps at SS, hold +9.922 ps at FF, 69.4392 mW). The view check,
+the own checks, the floorplan checks, the clock report (374.5 ps of
+insertion and 71.1 ps of skew at SS, 52.2 ps at FF) and the unit spread
+passed.
+
+The ECO 1 stage started beside them. Up to the first pass of its detailed
+route, 65 minutes in, its log gave the figures of trial H: 83 cells added
+with the 16 spread flip-flops, none removed, 308 frozen cells in the cone
+and 2 of them swapped to LVT on estimates, 7 delay buffers ahead of the 32
+changed scan links, all 64,580 fill cells taken out and 144 nets routed
+again. The router's first pass left 1,174 violations. The trial was stopped there, in the router's
+second pass. From the steps it measured, the whole release run would take
+about seven and a half hours at that pace: 3 h 51 min of layout, about 1 h
+45 min of ECO stage, about an hour for the ECO's sign-off steps and about
+40 minutes for ``make release``. Run ECO 1 is left to a run that can go
+through in one piece.

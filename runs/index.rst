@@ -31,6 +31,7 @@ ECO 1 trial A        4        ECO stage         -179.3 ps    -11,648 ps   -26.8 
 ECO 1 trial B        4        ECO stage         -8.1 ps      --           +3.5 ps     --          0         --           --           --
 ECO 1 trial C        4        sign-off, part    +2.8 ps      0            +2.2 ps     --          0         7,702.9      52,678       --
 ECO 1 trial H        4        sign-off, part    +15.9 ps     0            +2.4 ps     --          0         7,702.8      52,678       --
+ECO 1 clone trial    4        ECO stage, part   +14.5 ps     0            +9.9 ps     0           0         7,689.7      52,588       30ea8fd
 ===================  =======  ================  ===========  ===========  ==========  ==========  ========  ===========  ===========  =========
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
@@ -46,7 +47,9 @@ release 1.1. The ECO 1 trials ran the ECO 1 stage from working files on a
 copy of the Layout 5 database, and their rows give the stage's own figures
 after extraction, except trials C and H, whose setup and hold are from their
 sign-off runs on the logic, timing, layout and deck groups (trial H after the
-Vt swaps on its extraction).
+Vt swaps on its extraction). The clone trial rebuilt the frozen database from
+a clean clone (commit 12ec738 to the layout, 30ea8fd after it), and its row
+gives the sign-off of that database; it was stopped in the ECO 1 stage.
 
 2. Records
 ==========
@@ -70,7 +73,7 @@ Record                                  Subject
 ``layout_third.rst``                    the frozen RTL to GDS, the ECO stages and the sign-off run
 ``layout_fourth.rst``                   port buffers at placement, repair margins, the clean-clone sign-off
 ``layout_fifth.rst``                    the ``scan_en`` tree, timing views held to sign-off, release 1.1
-``eco1_trials.rst``                     eight trials of ECO 1 on the Layout 5 database, and the skew of Layout 5
+``eco1_trials.rst``                     eight trials of ECO 1 on the Layout 5 database, the skew of Layout 5, and a clean-clone trial of the release run
 ``stage_margins.rst``                   setup WNS of every stage against its margin (generated)
 ``signoff.csv``                         the sign-off run's main figures (written by ``signoff run --record``)
 ``route.png``                           the routed layout of Layout 5, streamed from the final GDS

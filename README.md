@@ -32,7 +32,12 @@ and then the Vt swaps on its extraction (`flow/eco/eco1_vt.tcl`), and
 Release 1.2 is not signed off yet. The ECO was developed on a copy of the run
 Layout 5 database in eight trials (run record ECO 1 trials). The release run,
 run ECO 1 (`make signoff` and `make release` from a clean checkout), has not
-been made, so there is no tag `v1.2`. On the database of the last trial,
+been made, so there is no tag `v1.2`. A clean-clone trial of it (same run
+record, section 8) rebuilt the frozen database with the figures of run
+Layout 5, and its `signoff run signoff/ebp.toml` ended `SIGNOFF PASS` with
+the 18 recorded figures of Layout 5 to the last digit; it ran on a machine
+about half as fast, where the layout alone took 3 h 51 min, and was stopped
+in the routing of the ECO 1 stage. On the database of the last trial,
 trial H with the Vt swaps on its extraction, `signoff run
 signoff/ebp_eco1.toml --only logic,timing,layout,decks` passed all 22 checks
 that it ran, and `--only lock,design,bench,coverage,mutants,gatesim,faults`
@@ -59,7 +64,10 @@ the targets of the ECO database against trial H.
 Open for release 1.2: run ECO 1 itself, with its full sign-off of both
 configurations, `make release` of both, the release views from the ECO
 database and their check, and the record rows of `ebp_eco1` in
-`runs/signoff.csv`.
+`runs/signoff.csv`. At the pace of that trial the whole run would take about
+seven and a half hours, so it needs a machine as fast as that of run
+Layout 5 (about four hours), with `make signoff` now starting the frozen
+database's sign-off beside the ECO 1 stage.
 
 ## Release 1.1
 
