@@ -199,15 +199,13 @@ eco1-clock-report:
 
 # The stages up to the frozen sign-off are those of the frozen database,
 # and their summaries are copied afresh on each call. The last row is the
-# ECO's sign-off run, whose loss against the frozen one has its own margin.
+# ECO's sign-off run, whose loss against the frozen one has its own margin
+# (eco1 in the settings' stage_loss table).
 ECO1_STAGES := $(ECO1_CHECKS)/stages
-
-# Setup slack that ECO 1 may lose against the frozen sign-off, in ps
-ECO1_SETUP_MARGIN := 10
 
 eco1-stage-margins:
 	rm -rf $(ECO1_STAGES) && mkdir -p $(ECO1_STAGES)
 	cp $(EBP_REPORTS)/*.summary $(ECO1_STAGES)/
 	$(MAKE) --no-print-directory stage-margins STAGE_REPORTS=$(ECO1_STAGES) \
-	  STAGE_ECO="--eco-signoff $(EBP_ROOT)/$(SO_OUT)/eco1/report.json --eco-margin $(ECO1_SETUP_MARGIN)" \
+	  STAGE_ECO="--eco-signoff $(EBP_ROOT)/$(SO_OUT)/eco1/report.json" \
 	  STAGE_TABLE=$(ECO1_CHECKS)/stage_margins.rst

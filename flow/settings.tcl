@@ -64,18 +64,50 @@ set ::plan(clock_layers)     {M4 M7}
 set ::plan(supply_pin_layer) M9
 set ::plan(tap_distance)     25
 
+# Core grid straps, in um: M5 pitch, M5 width, M6 pitch, M6 width, M7
+# pitch, and the M8 and M9 pitch (procedure define_core_grid)
+set ::plan(core_grid) {2.7 0.12 5.4 0.288 5.4 10.8}
+
+# Supply voltage of the slow corner, in V, for the static drop
+set ::plan(supply_voltage,slow) 0.63
+
+# Global route: the capacity held back on each layer, and the congestion
+# iterations of a route. The first detailed route put almost every
+# violation on M2 and M3, with M4 to M7 nearly empty, so the lower layers
+# are held back harder. The global-route stage and the estimate of the
+# layer RC correlation check both route with these.
+set ::plan(grt_layer_adjustment)      {M2 0.50 M3 0.35 M4-M7 0.15}
+set ::plan(grt_congestion_iterations) 100
+
 # ---------------------------------------------------------------- placement
 
 set ::plan(place_density) 0.72
 
+# ---------------------------------------------------------------- stage margins
+
+# Setup WNS in ps at SS that each stage may lose to the next, by the name of
+# its summary, from the design specification (section 8.8), and that the
+# ECO 1 stage may lose against the sign-off of release 1.1 (section 10.7).
+# The stage-margin check judges the stages against it.
+set ::plan(stage_loss) {
+  1_synth_timing 25
+  2_1_floorplan  30
+  3_place        20
+  4_cts          15
+  5_1_grt        15
+  5_2_route      10
+  5_4_eco        10
+  eco1           10
+}
+
 # ---------------------------------------------------------------- repair margins
 
-# Setup margin of each repair in ps, the loss that the design specification
-# (section 8.8) allows from the stage to the next. Hold margin covers the
-# gap between one-corner-per-session sign-off and the two-corner sessions.
-set ::plan(setup_margin,place) 20
-set ::plan(setup_margin,cts)   15
-set ::plan(setup_margin,grt)   15
+# Setup margin of each repair in ps: the loss that its stage may lose to
+# the next. Hold margin covers the gap between one-corner-per-session
+# sign-off and the two-corner sessions.
+set ::plan(setup_margin,place) [dict get $::plan(stage_loss) 3_place]
+set ::plan(setup_margin,cts)   [dict get $::plan(stage_loss) 4_cts]
+set ::plan(setup_margin,grt)   [dict get $::plan(stage_loss) 5_1_grt]
 set ::plan(hold_margin)        15
 
 # ---------------------------------------------------------------- scan

@@ -218,9 +218,13 @@ proc launch_arrival {kind start_arrival pins} {
 if {$step eq "estimate"} {
   source $::flow(SET_RC_TCL)
   source $::env(LAYER_RC_FIT)
+  # The layers, capacity and congestion iterations of the flow's global
+  # route, from the settings
   set_routing_layers -signal [join $::plan(signal_layers) -] -clock [join $::plan(clock_layers) -]
-  set_global_routing_layer_adjustment [join $::plan(signal_layers) -] 0.25
-  global_route -allow_congestion
+  foreach {layers adjustment} $::plan(grt_layer_adjustment) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  global_route -allow_congestion -congestion_iterations $::plan(grt_congestion_iterations)
   estimate_parasitics -global_routing
 
   set ends [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]

@@ -7,19 +7,47 @@ import argparse
 import json
 import os
 import pathlib
+import re
 import sys
 
-# Setup WNS that each stage may lose to the next, in ps
+# The stages in flow order, by the name of their summary; the sign-off run
+# closes the list. The setup WNS that each may lose to the next is read from
+# the flow's settings (::plan(stage_loss)).
 STAGES = [
-    ("synthesis",      "1_synth_timing", 25.0),
-    ("floorplan",      "2_1_floorplan",  30.0),
-    ("placement",      "3_place",        20.0),
-    ("clock tree",     "4_cts",          15.0),
-    ("global route",   "5_1_grt",        15.0),
-    ("detailed route", "5_2_route",      10.0),
-    ("ECO",            "5_4_eco",        10.0),
-    ("sign-off",       None,             None),
+    ("synthesis",      "1_synth_timing"),
+    ("floorplan",      "2_1_floorplan"),
+    ("placement",      "3_place"),
+    ("clock tree",     "4_cts"),
+    ("global route",   "5_1_grt"),
+    ("detailed route", "5_2_route"),
+    ("ECO",            "5_4_eco"),
+    ("sign-off",       None),
 ]
+
+# Name of the ECO 1 stage's margin in ::plan(stage_loss)
+ECO1_LOSS = "eco1"
+
+
+def read_stage_loss(path):
+    """The stage_loss table of the flow's settings, name to ps.
+
+    Raises ValueError when the table is missing or any entry is not a name
+    and a number, so that a broken settings file fails the check."""
+    text = path.read_text()
+    match = re.search(r"^set ::plan\(stage_loss\) \{([^}]*)\}", text, re.MULTILINE)
+    if not match:
+        raise ValueError("no ::plan(stage_loss) table in %s" % path)
+    words = match.group(1).split()
+    if not words or len(words) % 2:
+        raise ValueError("::plan(stage_loss) in %s is not a list of names and margins" % path)
+    table = {}
+    for name, value in zip(words[0::2], words[1::2]):
+        try:
+            table[name] = float(value)
+        except ValueError:
+            raise ValueError("::plan(stage_loss) in %s: margin %r of %s is not a number"
+                             % (path, value, name))
+    return table
 
 
 def relative(path):
@@ -54,16 +82,29 @@ def main():
     parser.add_argument("--signoff", required=True, type=pathlib.Path)
     parser.add_argument("--table", type=pathlib.Path)
     parser.add_argument("--eco-signoff", type=pathlib.Path)
-    parser.add_argument("--eco-margin", type=float)
+    parser.add_argument("--settings", type=pathlib.Path,
+                        default=pathlib.Path(__file__).resolve().parents[1] / "settings.tcl")
     arguments = parser.parse_args()
+
+    try:
+        losses = read_stage_loss(arguments.settings)
+    except (OSError, ValueError) as error:
+        print("FAIL  settings: %s" % error)
+        print("STAGE MARGINS FAIL")
+        return 1
+    names = [summary for _, summary in STAGES if summary] + ([ECO1_LOSS] if arguments.eco_signoff else [])
+    missing = [name for name in names if name not in losses]
+    if missing:
+        print("FAIL  settings: no margin for %s in ::plan(stage_loss) of %s"
+              % (", ".join(missing), arguments.settings))
+        print("STAGE MARGINS FAIL")
+        return 1
+    stages = [(name, summary, losses[summary] if summary else None) for name, summary in STAGES]
 
     # An ECO on the final database is one more stage, judged from the
     # frozen sign-off to its own
-    stages = list(STAGES)
     if arguments.eco_signoff:
-        if arguments.eco_margin is None:
-            parser.error("--eco-signoff needs --eco-margin")
-        stages[-1] = ("sign-off", None, arguments.eco_margin)
+        stages[-1] = ("sign-off", None, losses[ECO1_LOSS])
         stages.append(("ECO sign-off", None, None))
 
     rows = []

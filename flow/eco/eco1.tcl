@@ -25,9 +25,9 @@ set unit $eco_plan(unit)
 
 # ---------------------------------------------------------------- settings
 
-# The stage may lose this much setup slack against the frozen database,
-# and hold keeps the flow's margin on the new cells' paths.
-set eco_setup_loss           10.0
+# The stage may lose this much setup slack against the frozen database
+# (settings), and hold keeps the flow's margin on the new cells' paths.
+set eco_setup_loss           [expr {double([dict get $::plan(stage_loss) eco1])}]
 set eco_chain_quota          2
 set eco_repair_setup_margin  15
 set eco_repair_hold_margin   4

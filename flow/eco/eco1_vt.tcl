@@ -40,6 +40,9 @@ set swap_file [file join $::results_dir 6_eco1_vt_swaps.txt]
 # leaves about 8 ps at sign-off, 6 ps of loss.
 set vt_setup_margin 12
 
+# Setup slack that the ECO 1 stage may lose against the frozen sign-off
+set eco_setup_loss [expr {double([dict get $::plan(stage_loss) eco1])}]
+
 # The cells of the ECO, as the ECO 1 stage listed them
 set new_names {}
 set handle [open [file join $::reports_dir 6_eco1_cells.txt] r]
@@ -157,8 +160,8 @@ if {$frozen_setup eq ""} {
 }
 set setup [sta::worst_slack -max -corner slow]
 set loss [expr {$frozen_setup - $setup}]
-puts [format "eco1_vt: setup %.1f ps, frozen %.1f ps, loss %.1f ps (margin 10.0 ps)" $setup $frozen_setup $loss]
-if {$loss > 10.0} {
+puts [format "eco1_vt: setup %.1f ps, frozen %.1f ps, loss %.1f ps (margin %.1f ps)" $setup $frozen_setup $loss $eco_setup_loss]
+if {$loss > $eco_setup_loss} {
   puts "eco1_vt: setup loss over the stage margin"
 }
 
@@ -173,7 +176,7 @@ report_checks -path_delay min -group_path_count 50 -format full_clock_expanded \
   > [file join $::reports_dir 6_final_hold.rpt]
 
 write_summary 6_eco1_vt [concat [timing_figures] [utilization_figures] \
-  [list frozen_setup_ss_ps $frozen_setup setup_loss_ps [format %.1f $loss] setup_margin_ps 10.0 \
+  [list frozen_setup_ss_ps $frozen_setup setup_loss_ps [format %.1f $loss] setup_margin_ps $eco_setup_loss \
         vt_swaps [llength $swaps] vt_swaps_new $swapped_new vt_swaps_frozen $swapped_frozen]]
 
 file rename -force $staged [file join $::results_dir 6_final.odb]

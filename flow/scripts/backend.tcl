@@ -12,7 +12,8 @@ source [file join $::objects_dir backend_vars.tcl]
 # ---------------------------------------------------------------- layers and wire estimates
 
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on
-# M5 and above, whose 19 ohm/um is used instead.
+# M4 to M7, and its wires are estimated with M5's resistance and
+# capacitance (19 ohm/um) until they are routed.
 proc backend_layers {} {
   set_routing_layers -signal [join $::plan(signal_layers) -] -clock [join $::plan(clock_layers) -]
   set_wire_rc -clock -layer M5

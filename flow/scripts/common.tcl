@@ -120,6 +120,43 @@ proc pin_side {inst} {
   }
 }
 
+# ---------------------------------------------------------------- power grid
+
+# The core grid, with STRAPS holding "M5 pitch, M5 width, M6 pitch, M6
+# width, M7 pitch, M8 and M9 pitch" in um (::plan(core_grid) in the flow).
+# The rails reach an M5 strap every 2.7 um, and M7 to M9 are twice as dense
+# as a first grid that dropped 6.5% on VDD and 7.0% on VSS (flow estimate
+# with 3 mW a macro). Most of that drop was along the M1 and M2 rails and in
+# the sparse upper straps.
+proc define_core_grid {straps} {
+  lassign $straps m5_pitch m5_width m6_pitch m6_width m7_pitch top_pitch
+  define_pdn_grid -name core -pins $::plan(supply_pin_layer)
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.0   -pitch $top_pitch -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.0   -pitch $top_pitch -offset 4.0
+
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  # Fixed cut pitches, because the default via arrays break the V6 spacing
+  # and the M8 to M9 cut rules
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+}
+
+# The register files have their rails on M4, and the core's M5 straps
+# cross over and drop onto them.
+proc define_macro_grid {} {
+  define_pdn_grid -name macros -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
+    -halo [lrepeat 4 $::plan(macro_halo)] -grid_over_boundary
+  add_pdn_connect -grid macros -layers {M4 M5}
+}
+
 # ---------------------------------------------------------------- stage checks
 
 proc stage_fail {message} {

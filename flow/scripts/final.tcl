@@ -71,7 +71,7 @@ extract_and_annotate [file join $::results_dir 6_final.spef]
 # SS and no macro power, so this drop is a flow estimate only.
 set ir_figures {}
 foreach net {VDD VSS} {
-  set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? 0.63 : 0.0}]
+  set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $::plan(supply_voltage,slow) : 0.0}]
   utl::teeStringBegin
   analyze_power_grid -net $net -corner slow -error_file [file join $::reports_dir 6_final_ir_$net.rpt]
   set text [utl::teeStringEnd]

@@ -13,16 +13,16 @@ backend_layers
 
 # ---------------------------------------------------------------- capacity
 
-# The first detailed route put almost every violation on M2 and M3, with
-# M4 to M7 nearly empty, so the lower layers are held back harder.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.15
+# Capacity held back per layer, from the settings
+foreach {layers adjustment} $::plan(grt_layer_adjustment) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # ---------------------------------------------------------------- global route
 
 set congestion_file [file join $::reports_dir 5_1_grt_congestion.rpt]
-set overflow [route_globally -congestion_iterations 100 -congestion_report_file $congestion_file]
+set overflow [route_globally -congestion_iterations $::plan(grt_congestion_iterations) \
+  -congestion_report_file $congestion_file]
 puts "grt: overflow $overflow after the first route"
 
 estimate_parasitics -global_routing
