@@ -434,10 +434,11 @@ section 2.4).
 ``rst_n`` is active low and synchronous to ``clk``. Besides its entry register
 it gates the enables of the six register files directly, and both paths are
 timed within its external delay of 472 ps. One cycle low is a full reset in
-functional operation. After power-up and after scan shift, ``rst_n`` must be
-held low for at least two cycles with ``scan_en`` low, so that the
-register-file enables are cleared before they are released (design
-specification, section 3). The ready and valid outputs fall in the cycle after
+functional operation. After power-up, ``rst_n`` must be low from the first
+rising edge of ``clk``, for at least two cycles with ``scan_en`` low. After
+scan shift it must be held low for at least two cycles with ``scan_en`` low.
+Either way the register-file enables are cleared before they are released
+(design specification, section 3). The ready and valid outputs fall in the cycle after
 ``rst_n`` is first sampled low and rise again as the interface specification
 gives in section 10.
 

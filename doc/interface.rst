@@ -78,7 +78,9 @@ use valid and ready. The rules below hold at every one of them.
 
 The index stream carries two kinds of record, told apart by bit 63 of
 ``idx_data``. Both kinds pass through the 128-record index queue in stream
-order, and each takes one queue entry.
+order, and each takes one queue entry. ``idx_ready`` is low while the queue
+holds 128 records. The queue's two-entry head holds up to two more, so the
+index port takes 128 to 130 records ahead of the steering.
 
 The index record has the fields below.
 
@@ -108,6 +110,9 @@ Bits     Field        Description
 55:40    stride       row stride in bytes, bits [42:40] read as 0
 39:0     base         base address in bytes, bits [2:0] read as 0
 =======  ===========  =======================================================
+
+Bits [2:0] (base) and [42:40] (stride) are ignored and may hold any value;
+they read as 0.
 
 The field spread is new in release 1.2. Up to release 1.1 bit 57 was
 reserved, so a sequencer that drives it as 0 sees the behaviour of
@@ -268,6 +273,9 @@ spread       1      0            1 to request the odd rows on the other port
                                  (section 4), new in release 1.2
 ===========  =====  ===========  ===================================================
 
+Bits [2:0] of base and of stride, bits [2:0] and [42:40] of the
+configuration record, are ignored and may hold any value; they read as 0.
+
 A configuration record writes all four fields of its table's descriptor at
 once, so a record with spread = 0 ends the spreading of its table. A table
 never configured since reset therefore reads every row at address 0
@@ -289,8 +297,10 @@ Data outputs                not reset, undefined until their first valid beat
 
 The data outputs are ``req0_addr``, ``req0_tag``, ``req1_addr``, ``req1_tag``,
 ``pool_data``, ``pool_sample`` and ``pool_table``. They are meaningful only
-while the valid of their interface is high. ``pool_last`` is reset so that the
-framing bit is never unknown at the port.
+while the valid of their interface is high. Like the data outputs,
+``pool_last`` is meaningful only while ``pool_valid`` is high. It is 0 from
+cycle t+2 of a reset until the first vector after it, so that the framing bit
+is never unknown at the port.
 
 10. Reset at the ports
 ======================
@@ -307,8 +317,13 @@ of the ready and valid outputs (``idx_ready``, ``req0_valid``, ``req1_valid``,
    still low in cycles u and u+1. From cycle u+2 ``idx_ready``, ``ret0_ready``
    and ``ret1_ready`` are high, and a transfer can take place.
 4. ``rst_n`` low for one cycle is a full reset in functional operation. After
-   power-up and after scan shift it must be low for at least two cycles with
-   ``scan_en`` low (integration notes, section 5.4).
+   power-up, ``rst_n`` must be low from the first rising edge of ``clk``, for
+   at least two cycles with ``scan_en`` low. After scan shift it must be low
+   for at least two cycles with ``scan_en`` low (integration notes,
+   section 5.4).
+
+``err_tag`` is 0 from cycle t+2 until a row with an idle tag arrives after
+the reset.
 
 A request or pooled beat that transfers in cycle t has been seen by its
 receiver, but the block keeps no record of it. The integration notes give the
@@ -424,7 +439,10 @@ registers. Turning spread off works the same way in reverse.
 
 The rows of one bag may return on both ports. The arbiter is row-granular
 round robin. At a row boundary a port with a waiting header is granted, and
-when both ports have one, the port not granted last goes first. A granted port
+when both ports have one, the port not granted last goes first. A grant that
+waits for output credits is decided in the cycle in which they are free,
+among the ports that then hold a header. A row with an idle tag is granted
+like any row, and its port becomes the port granted last. A granted port
 keeps the arbiter until the arbiter has taken the ninth beat of its row from
 the skid buffer, even while its valid is low between beats. The tag is
 released at that take (section 11.2). The next header, on either port, can be
@@ -499,7 +517,7 @@ has passed. A row found not final gives its entries back. While ``pool_ready``
 is low the FIFO fills, the next row waits at the arbiter, and the rows behind
 it on both ports wait too. The return ports' ready outputs fall when their skid
 buffers fill, the steering goes on issuing while tags and slots last, and
-``idx_ready`` falls when the index queue is full. No record, row or beat is
+``idx_ready`` falls when the index queue holds 128 records (section 3). No record, row or beat is
 lost. When ``pool_ready`` rises, the vectors leave in completion order and
 traffic resumes.
 

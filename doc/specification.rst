@@ -231,7 +231,9 @@ section 11.2.
 
 The return arbiter grants one row at a time. At a row boundary it grants a
 port whose skid buffer holds a header, the port not granted last when both do,
-once 8 output credits are free. The granted port keeps the arbiter until the
+once 8 output credits are free. A grant that waits for output credits is
+decided in the cycle in which they are free, among the ports that then hold a
+header. The granted port keeps the arbiter until the
 row's eighth data beat has been taken, even while its valid is low, and that
 take releases the row's tag. At 8 lanes the next grant can be made in the
 cycle after that take. At 4 lanes beat 8 is still in the arbiter register for
@@ -297,10 +299,12 @@ while ``scan_en`` is high or ``rst_n`` is low. The gate is combinational, so
 a flip-flop state left by shifting or by power-up can never make a read and a
 write of one address before reset has acted, in gate-level simulation as well.
 The flip-flops that drive the enables are cleared by the registered reset at
-the end of the second cycle of ``rst_n`` low with ``scan_en`` low. After
-power-up and after shift, ``rst_n`` must therefore stay low for at least two
-such cycles, because after a one-cycle reset those flip-flops would hold for
-one cycle a value computed from the state before it. Functional operation
+the end of the second cycle of ``rst_n`` low with ``scan_en`` low. The gate
+acts only while ``rst_n`` is low, so after power-up ``rst_n`` must be low from
+the first rising edge of ``clk``. After power-up and after shift it must stay
+low for at least two such cycles, because after a one-cycle reset those
+flip-flops would hold for one cycle a value computed from the state before
+it. Functional operation
 after shift starts with such a reset. Macro contents are
 undefined after reset and are never read before they are written
 (section 2.3).
@@ -412,8 +416,9 @@ Gated clocks with functional enables   with ``scan_en`` low the gates follow the
                                        enable checks and gated registers are timed as in ``func``
 =====================================  =============================================================
 
-The clock tree is built on M5 and above from the LVT buffers, with the
-register-file clock pins on the register tree. The table gives its targets,
+The clock tree is built from the LVT buffers, with the register-file clock
+pins on the register tree. The clock tree is routed on M4 to M7, and its wires
+are estimated with M5's resistance and capacitance until they are routed. The table gives its targets,
 which the clock report checks on the routed database. Insertion is the mean
 arrival at the register clock pins, skew is their spread, and the macro
 offset is the mean arrival at the macro clock pins less that of the
