@@ -105,7 +105,8 @@ rc-fit:
 	  test -f $(RC_FIT_OUT)/correlation.csv && test -f $(RC_FIT_OUT)/correlation.json && \
 	    $(PYTHON_EXE) flow/setup/fit_layer_rc.py table \
 	      --summary $(RC_FIT_OUT)/fit.json --correlation $(RC_FIT_OUT)/correlation.csv \
-	      --verdict $(RC_FIT_OUT)/correlation.json --used $(RC_FIT_USED) --out $(RC_FIT_OUT)/rc_fit.rst || status=1; \
+	      --verdict $(RC_FIT_OUT)/correlation.json --used $(RC_FIT_USED) --grt $(RC_FIT_OUT)/grt_settings.json \
+	      --out $(RC_FIT_OUT)/rc_fit.rst || status=1; \
 	  if [ $$status -eq 0 ]; then echo "RC FIT PASS"; else echo "RC FIT FAIL"; fi; \
 	  exit $$status
 

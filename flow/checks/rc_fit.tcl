@@ -227,6 +227,16 @@ if {$step eq "estimate"} {
   global_route -allow_congestion -congestion_iterations $::plan(grt_congestion_iterations)
   estimate_parasitics -global_routing
 
+  # The settings of the route, for the record
+  set adjustments {}
+  foreach {layers adjustment} $::plan(grt_layer_adjustment) {
+    lappend adjustments [format {"%s": %s} $layers $adjustment]
+  }
+  set handle [open [file join $out_dir grt_settings.json] w]
+  puts $handle [format {{"signal_layers": "%s", "clock_layers": "%s", "layer_adjustment": {%s}, "congestion_iterations": %d}} \
+    [join $::plan(signal_layers) -] [join $::plan(clock_layers) -] [join $adjustments ", "] $::plan(grt_congestion_iterations)]
+  close $handle
+
   set ends [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]
   set ends [lrange $ends 0 [expr {$path_count - 1}]]
   if {[llength $ends] < $path_count} {

@@ -286,6 +286,7 @@ def table(args):
     with open(args.summary) as handle:
         summary = json.load(handle)
     verdict = read_verdict(args.verdict)
+    route = read_route_settings(args.grt)
     rows = read_correlation(args.correlation)
     if len(rows) != verdict["paths"]:
         fail(f"{len(rows)} paths in {args.correlation}, {verdict['paths']} wanted")
@@ -354,7 +355,10 @@ def table(args):
         "",
         *paragraph(f"The {len(rows)} worst setup paths at SS (one per endpoint) were found with "
                    f"global-route estimates and the layer RC of ``{shown(args.used)}``, and timed again on the "
-                   f"extracted SPEF. A path's delay is taken from the clock pin of its launching register "
+                   f"extracted SPEF. The global route took the settings of the flow's global-route stage: "
+                   f"signal layers {route['signal_layers']}, clock layers {route['clock_layers']}, capacity "
+                   f"held back {route['adjustment_text']}, and {route['congestion_iterations']} congestion "
+                   f"iterations. A path's delay is taken from the clock pin of its launching register "
                    f"({len(rows) - ports} paths) or from its input port ({ports} paths) to the endpoint, so "
                    f"the launch clock's arrival is left out. {within} path delays "
                    f"({100.0 * within / len(rows):.1f} %) are within {tolerance:g} % of the extracted ones, "
@@ -409,6 +413,23 @@ def read_verdict(path):
     if missing:
         fail(f"{', '.join(missing)} missing in {path}")
     return verdict
+
+
+def read_route_settings(path):
+    try:
+        with open(path) as handle:
+            route = json.load(handle)
+        adjustment = route["layer_adjustment"]
+        if not adjustment or not all(isinstance(value, (int, float)) for value in adjustment.values()):
+            raise ValueError("no layer adjustment")
+        route["adjustment_text"] = ", ".join(f"{value:.2f} on {layers.replace('-', ' to ')}"
+                                             for layers, value in adjustment.items())
+        route["signal_layers"] = str(route["signal_layers"]).replace("-", " to ")
+        route["clock_layers"] = str(route["clock_layers"]).replace("-", " to ")
+        route["congestion_iterations"] = int(route["congestion_iterations"])
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        fail(f"global-route settings {path}: {error}")
+    return route
 
 
 def read_correlation(path):
@@ -486,6 +507,7 @@ def main():
     table_parser.add_argument("--correlation", required=True, help="path figures (csv)")
     table_parser.add_argument("--verdict", required=True, help="counts and verdict of the comparison (json)")
     table_parser.add_argument("--used", required=True, help="layer RC that the estimates used")
+    table_parser.add_argument("--grt", required=True, help="global-route settings of the estimates (json)")
     table_parser.add_argument("--out", required=True)
 
     args = parser.parse_args()
