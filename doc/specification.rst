@@ -974,7 +974,8 @@ Setup margin per stage           the setup WNS lost from each stage to the next,
                                  sign-off run, stays within the margin of section 8.8, and
                                  that lost from the sign-off of release 1.1 to that of
                                  ECO 1 within the margin of section 10.7
-Layer RC correlation             with the committed layer RC fit that the flow reads,
+Layer RC correlation             with the committed layer RC fit that the flow reads and
+                                 the settings of the flow's global-route stage,
                                  estimated and extracted delays of the worst 500 setup
                                  paths agree within 10% for at least 90%, each path's
                                  delay counted from its launching clock pin or input port
@@ -991,8 +992,12 @@ because about a third of a path's arrival is clock and would dilute the error
 of the data path. The launch clock and the whole data arrival are reported
 beside the judged figure. To measure the check's sensitivity, the resistance
 or the capacitance of one layer was scaled in the estimate on the routed
-database of run Layout 4 (M3, M2 and M4 carry 90% of the signal wire). The
-table gives the smallest scale that failed the check.
+database of run Layout 4 (M3, M2 and M4 carry 90% of the signal wire). That
+estimate's global route held back 0.25 of the capacity on every layer from M2
+to M7, not the settings of the flow's global-route stage with which the
+check estimates (0.50 on M2, 0.35 on M3, 0.15 on M4 to M7), so the table
+gives the check's sensitivity on another layer assignment. The table gives the smallest
+scale that failed the check.
 
 =====  ================  ===========
 Layer  Resistance        Capacitance
