@@ -993,11 +993,13 @@ of the data path. The launch clock and the whole data arrival are reported
 beside the judged figure. To measure the check's sensitivity, the resistance
 or the capacitance of one layer was scaled in the estimate on the routed
 database of run Layout 4 (M3, M2 and M4 carry 90% of the signal wire). That
-estimate's global route held back 0.25 of the capacity on every layer from M2
-to M7, not the settings of the flow's global-route stage with which the
-check estimates (0.50 on M2, 0.35 on M3, 0.15 on M4 to M7), so the table
-gives the check's sensitivity on another layer assignment. The table gives the smallest
-scale that failed the check.
+estimate did not route the database again, because the global router leaves
+every net that has wires, and it took the guides that the global-route stage
+had stored, which left some pins without a route. The check now removes the
+wires in its own session and routes every net again with the settings of the
+flow's global-route stage, so the table gives its sensitivity on the stored
+guides of Layout 4, not on that route. The table gives the smallest scale
+that failed the check.
 
 =====  ================  ===========
 Layer  Resistance        Capacitance

@@ -218,14 +218,50 @@ proc launch_arrival {kind start_arrival pins} {
 if {$step eq "estimate"} {
   source $::flow(SET_RC_TCL)
   source $::env(LAYER_RC_FIT)
+  # The global router leaves every net that has wires, and the estimate
+  # then falls back on the guides stored in the database, which miss pins.
+  # The wires and guides are therefore removed in this session, which
+  # writes no database, and every net that had wires is routed again.
+  set wired_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr wired_nets
+    }
+    $net clearGuides
+  }
+  if {$wired_nets == 0} {
+    give_up "no routed net in $odb_file"
+  }
+
   # The layers, capacity and congestion iterations of the flow's global
   # route, from the settings
   set_routing_layers -signal [join $::plan(signal_layers) -] -clock [join $::plan(clock_layers) -]
   foreach {layers adjustment} $::plan(grt_layer_adjustment) {
     set_global_routing_layer_adjustment $layers $adjustment
   }
-  global_route -allow_congestion -congestion_iterations $::plan(grt_congestion_iterations)
+  utl::teeStringBegin
+  global_route -allow_congestion -verbose -congestion_iterations $::plan(grt_congestion_iterations)
+  set text [utl::teeStringEnd]
+  if {![regexp {Routed nets: (\d+)} $text -> routed_nets] || $routed_nets != $wired_nets} {
+    give_up "global route: [expr {[info exists routed_nets] ? $routed_nets : {no count of}}] nets routed, $wired_nets had wires"
+  }
+  set overflow ""
+  foreach line [split $text "\n"] {
+    regexp {^Total\s.*\s(\d+)\s*$} $line -> overflow
+  }
+  if {$overflow eq ""} {
+    give_up "global route: no congestion table"
+  }
+
+  utl::teeStringBegin
   estimate_parasitics -global_routing
+  set text [utl::teeStringEnd]
+  if {[regexp {EST-0026} $text]} {
+    give_up "estimate: pins without a global route (EST-0026)"
+  }
+  puts "      routed       $routed_nets nets again, overflow $overflow"
 
   # The settings of the route, for the record
   set adjustments {}
@@ -233,8 +269,9 @@ if {$step eq "estimate"} {
     lappend adjustments [format {"%s": %s} $layers $adjustment]
   }
   set handle [open [file join $out_dir grt_settings.json] w]
-  puts $handle [format {{"signal_layers": "%s", "clock_layers": "%s", "layer_adjustment": {%s}, "congestion_iterations": %d}} \
-    [join $::plan(signal_layers) -] [join $::plan(clock_layers) -] [join $adjustments ", "] $::plan(grt_congestion_iterations)]
+  puts $handle [format {{"signal_layers": "%s", "clock_layers": "%s", "layer_adjustment": {%s}, "congestion_iterations": %d, "nets_routed": %d, "overflow": %d}} \
+    [join $::plan(signal_layers) -] [join $::plan(clock_layers) -] [join $adjustments ", "] $::plan(grt_congestion_iterations) \
+    $routed_nets $overflow]
   close $handle
 
   set ends [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack]

@@ -355,10 +355,11 @@ def table(args):
         "",
         *paragraph(f"The {len(rows)} worst setup paths at SS (one per endpoint) were found with "
                    f"global-route estimates and the layer RC of ``{shown(args.used)}``, and timed again on the "
-                   f"extracted SPEF. The global route took the settings of the flow's global-route stage: "
-                   f"signal layers {route['signal_layers']}, clock layers {route['clock_layers']}, capacity "
-                   f"held back {route['adjustment_text']}, and {route['congestion_iterations']} congestion "
-                   f"iterations. A path's delay is taken from the clock pin of its launching register "
+                   f"extracted SPEF. The estimate removed the routed wires in its own session and routed "
+                   f"{route['nets_routed']} nets globally again, with overflow {route['overflow']}, with the "
+                   f"settings of the flow's global-route stage: signal layers {route['signal_layers']}, clock "
+                   f"layers {route['clock_layers']}, capacity held back {route['adjustment_text']}, and "
+                   f"{route['congestion_iterations']} congestion iterations. A path's delay is taken from the clock pin of its launching register "
                    f"({len(rows) - ports} paths) or from its input port ({ports} paths) to the endpoint, so "
                    f"the launch clock's arrival is left out. {within} path delays "
                    f"({100.0 * within / len(rows):.1f} %) are within {tolerance:g} % of the extracted ones, "
@@ -427,6 +428,8 @@ def read_route_settings(path):
         route["signal_layers"] = str(route["signal_layers"]).replace("-", " to ")
         route["clock_layers"] = str(route["clock_layers"]).replace("-", " to ")
         route["congestion_iterations"] = int(route["congestion_iterations"])
+        route["nets_routed"] = int(route["nets_routed"])
+        route["overflow"] = int(route["overflow"])
     except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
         fail(f"global-route settings {path}: {error}")
     return route
