@@ -299,8 +299,8 @@ The data outputs are ``req0_addr``, ``req0_tag``, ``req1_addr``, ``req1_tag``,
 ``pool_data``, ``pool_sample`` and ``pool_table``. They are meaningful only
 while the valid of their interface is high. Like the data outputs,
 ``pool_last`` is meaningful only while ``pool_valid`` is high. It is 0 from
-cycle t+2 of a reset until the first vector after it, so that the framing bit
-is never unknown at the port.
+cycle t+2 of a reset that starts in cycle t (section 10) until the first
+vector after it, so that the framing bit is never unknown at the port.
 
 10. Reset at the ports
 ======================
