@@ -26,7 +26,7 @@ that plan on the database of run Layout 5 then confirmed DR-22, so the method
 of ECO 1 was changed, and the documents state the new method. The table
 lists each finding with its failing case, severity, fix and the test or run
 that covers it. Bench runs are named by their plusargs, and runs of the flow
-by their run record. Checks without a recorded run yet are marked as planned.
+by their run record.
 
 .. list-table::
    :header-rows: 1
@@ -299,9 +299,9 @@ by their run record. Checks without a recorded run yet are marked as planned.
      - Both ceilings are derived from the method and fixed in the ECO 1
        sign-off configuration before its release run (design specification,
        section 10.6).
-     - Figures of the ECO 1 sign-off on trial C: 0 cells removed (ceiling
-       0), 496 nets rerouted (ceiling 750). The goals themselves are judged
-       in run ECO 1 (planned)
+     - Goals of the ECO 1 sign-off in run ECO 1: 0 cells removed (ceiling
+       0) and 497 nets rerouted (ceiling 750), both passed (run record
+       ECO 1, section 4)
    * - DR-20
      - The comparison kept the frozen clock tree, but the 16 spread
        flip-flops are new sinks on the descriptors' gated clocks, and no kind
@@ -315,7 +315,8 @@ by their run record. Checks without a recorded run yet are marked as planned.
        the check, because the comparison counts neither as a change.
      - Frozen check of the ECO 1 sign-off on trial C: the clock tree
        allowed 16 changes, every other item passed once the list held only
-       the spread flip-flops (run record ECO 1 trials)
+       the spread flip-flops (run record ECO 1 trials). In run ECO 1 it
+       passed 9 of 9 items (run record ECO 1, section 4)
    * - DR-21
      - The new cells are placed where fill stood, and the plan did not say
        whether that fill counts as moved, added or removed. ``cells_moved``
@@ -325,8 +326,8 @@ by their run record. Checks without a recorded run yet are marked as planned.
        covers goes back under its own name and place, the displaced fill is
        listed by name, and new fill is named ``ECO1_FILLER_*`` (design
        specification, sections 10.5 and 10.8).
-     - Frozen check of the ECO 1 sign-off on trial C: placement kept, 0
-       cells moved, 137 fill cells displaced and not counted
+     - Frozen check of the ECO 1 sign-off in run ECO 1: placement kept, 0
+       cells moved, 138 fill cells displaced and not counted
    * - DR-22
      - The setup margin had no basis. The plan put a resynthesized cone of
        about 200 cells on the head record's path without repair, and argued
@@ -342,8 +343,9 @@ by their run record. Checks without a recorded run yet are marked as planned.
        estimates and again on the extraction of the routed ECO database
        (design specification, sections 10.2, 10.3, 10.5 and 10.7).
      - Sign-off setup of trial C: +2.8 ps at SS, a loss of 11.7 ps against
-       the 10 ps margin; of trial H after the Vt swaps on its extraction:
-       +15.9 ps, a gain of 1.4 ps (run record ECO 1 trials, section 6)
+       the 10 ps margin (run record ECO 1 trials). Run ECO 1, with the Vt
+       swaps on the extraction: +15.9 ps, a gain of 1.4 ps (run record ECO 1,
+       section 4)
    * - DR-23
      - The spread flip-flops' data inputs are new short paths from the head
        record, and the resynthesized cones were to replace cones whose hold
@@ -351,7 +353,7 @@ by their run record. Checks without a recorded run yet are marked as planned.
      - medium
      - The frozen cones are kept, and hold is judged on the ECO database at
        SS and FF in both modes (design specification, section 10.7).
-     - Sign-off hold of trial C: +2.2 ps at FF and +17.9 ps at SS in both
+     - Sign-off hold in run ECO 1: +2.4 ps at FF and +15.8 ps at SS in both
        modes
    * - DR-24
      - The new scan links could cross clock leaves with no hold repair, and
@@ -362,8 +364,9 @@ by their run record. Checks without a recorded run yet are marked as planned.
        scan shift simulation runs on the ECO netlist (design specification,
        section 10.4). In the trial of the final method such links had down
        to -25.8 ps of hold before the buffers.
-     - Trial C: 7 delay buffers, sign-off hold in mode ``shift`` +2.2 ps at
-       FF, and the scan shift check on its database passed
+     - Run ECO 1: 7 delay buffers ahead of 5 scan inputs, sign-off hold in
+       mode ``shift`` +2.4 ps at FF, and the scan shift check on the ECO
+       database passed
    * - DR-25
      - Equivalence was to be proved only against the resynthesized netlist,
        so a fault of the resynthesis would reach the database unseen.
@@ -371,8 +374,8 @@ by their run record. Checks without a recorded run yet are marked as planned.
      - The ECO 1 sign-off also runs its rtl check of the final netlist
        against the patched RTL, which is the design of its configuration,
        and the testbench runs on both netlists.
-     - The rtl and equivalence checks of the ECO 1 sign-off passed on trial
-       C. The gate-level bench runs are judged in run ECO 1 (planned)
+     - The rtl and equivalence checks and the 24 gate-level items of the
+       ECO 1 sign-off passed in run ECO 1
    * - DR-26
      - No bench run resets the block with spread set or makes an access in
        the first cycle after reset, so a spread bit that reset does not clear

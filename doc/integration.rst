@@ -624,22 +624,20 @@ inversion, because every chain keeps the parity of its length.
 
 The timing models and every other hand-off view of release 1.2 are written by
 ``make views`` from the ECO 1 database, and ``make view-check`` compares them
-with the sign-off of ECO 1. The ECO was developed on a copy of the run
-Layout 5 database, and run ECO 1, which makes the release views from a clean
-checkout, has not been made yet. The table gives the sign-off figures of the
-last trial (trial H with the Vt swaps on its extraction, run record ECO 1
-trials) beside those of run Layout 5. Views were written from trial H on the
-development build, and their check passed every item but the sign-off
-verdict, which was that of a partial run (logic, timing, layout and decks).
+with the sign-off of ECO 1. In run ECO 1 the view check passed on the views
+of both databases. The table gives the sign-off figures of the ECO database
+beside those of the frozen database, which are those of run Layout 5.
 
 ============================================  ===================  ===========================
-Figure                                        Run Layout 5         ECO 1, trial H
+Figure                                        Run Layout 5         Run ECO 1, ECO database
 ============================================  ===================  ===========================
 Setup WNS, ``func``, SS                       +14.5 ps             +15.9 ps
 Hold WNS, both modes, FF                      +9.9 ps              +2.4 ps
 Hold WNS, ``func``, SS                        +34.1 ps             +15.8 ps
 Clock latency and skew, SS                    349 ps, 67 ps        350 ps, 67 ps
 Port skew, larger of the two modes            38.1 ps              38.2 ps
+Power, workload                               69.4 mW              69.4 mW
+Static IR drop                                1.16%                1.16%
 View check, port arcs better than sign-off    none                 none (FF and SS)
 ============================================  ===================  ===========================
 

@@ -310,34 +310,8 @@ comparison counts them as resized, with no move and no removal.
 7. Clock skew of Layout 5
 =========================
 
-The clock reports of the two layouts give the register arrivals at SS by
-stage. The spread rose at the clock tree stage and kept its difference
-through routing. The mean and the latest arrival stayed where they were, and
-the earliest arrival moved earlier by 5.4 ps at the tree and 9.0 ps routed.
-
-==================  =====================  =====================
-Stage, SS           Layout 4               Layout 5
-==================  =====================  =====================
-Clock tree          327.0 to 389.0 ps      321.6 to 390.8 ps
-Global route        371.6 to 430.6 ps      360.3 to 432.6 ps
-Detailed route      343.1 to 406.3 ps      334.1 to 405.2 ps
-Spread, routed      63.2 ps                71.1 ps
-==================  =====================  =====================
-
-A listing of every register's clock arrival on the two final databases (with
-the clock report's own measurement) places the earliest 267 registers of
-Layout 5, all below the 343.1 ps minimum of Layout 4, behind the clock gate of
-accumulate lane 3. On the path to ``g_lane[3].u_accumulate_lane``'s dequantizer
-registers the lane's clock gate (``ICGx1``, at nearly the same place in both
-layouts) took 30.6 ps in Layout 5 against 36.8 ps in Layout 4, and the first
-buffer of the lane's gated tree 31.1 ps against 35.4 ps. The tree builder
-placed that root buffer nearer the gate in Layout 5, so the gate drives less
-wire, and the whole gated branch of lane 3 arrives about 9 ps earlier. The
-latest registers (the drain's context registers, 405.2 ps) did not move. The
-tree builder balances a gated branch against the free tree only coarsely, and
-nothing in the flow holds the lane gates' branches to the register tree, so
-the skew follows where each gate's first buffer lands. The spread is inside
-the 80 ps target of the design specification (section 5.1).
+The trace of the skew of Layout 5 against Layout 4 from the clock reports is
+in run record ECO 1, section 6.
 
 
 8. A clean-clone trial of the release run

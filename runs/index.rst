@@ -32,6 +32,7 @@ ECO 1 trial B        4        ECO stage         -8.1 ps      --           +3.5 p
 ECO 1 trial C        4        sign-off, part    +2.8 ps      0            +2.2 ps     --          0         7,702.9      52,678       --
 ECO 1 trial H        4        sign-off, part    +15.9 ps     0            +2.4 ps     --          0         7,702.8      52,678       --
 ECO 1 clone trial    4        ECO stage, part   +14.5 ps     0            +9.9 ps     0           0         7,689.7      52,588       30ea8fd
+ECO 1                4        sign-off          +15.9 ps     0            +2.4 ps     --          0         7,702.8      52,678       4307e17
 ===================  =======  ================  ===========  ===========  ==========  ==========  ========  ===========  ===========  =========
 
 Hold before the clock tree is measured with ideal clocks and is not repaired
@@ -50,6 +51,9 @@ sign-off runs on the logic, timing, layout and deck groups (trial H after the
 Vt swaps on its extraction). The clone trial rebuilt the frozen database from
 a clean clone (commit 12ec738 to the layout, 30ea8fd after it), and its row
 gives the sign-off of that database; it was stopped in the ECO 1 stage.
+Run ECO 1 is the release run of 1.2, from a clean clone of 4307e17. Its
+frozen database repeated every figure of Layout 5, and its row gives the
+sign-off of the ECO database.
 
 2. Records
 ==========
@@ -73,10 +77,12 @@ Record                                  Subject
 ``layout_third.rst``                    the frozen RTL to GDS, the ECO stages and the sign-off run
 ``layout_fourth.rst``                   port buffers at placement, repair margins, the clean-clone sign-off
 ``layout_fifth.rst``                    the ``scan_en`` tree, timing views held to sign-off, release 1.1
-``eco1_trials.rst``                     eight trials of ECO 1 on the Layout 5 database, the skew of Layout 5, and a clean-clone trial of the release run
+``eco1_trials.rst``                     eight trials of ECO 1 on the Layout 5 database, and a clean-clone trial of the release run
+``eco1.rst``                            run ECO 1, release 1.2: the frozen database against Layout 5, the ECO database against its goals, the layer RC correlation routed again, the skew of Layout 5
 ``stage_margins.rst``                   setup WNS of every stage against its margin (generated)
 ``signoff.csv``                         the sign-off run's main figures (written by ``signoff run --record``)
 ``route.png``                           the routed layout of Layout 5, streamed from the final GDS
 ``place.png``                           the placed design of Layout 4
 ``eco1_cells.png``                      the database of ECO 1 trial C, with its 90 new cells marked
+``eco1.png``                            the ECO database of run ECO 1, with its 90 new cells marked
 ======================================  ==================================================================

@@ -16,58 +16,52 @@ west side, the four pooling macros in two columns facing the lane channel in
 the middle, the drain in the east band, and the M7 to M9 power mesh over the
 whole core.
 
-## Release 1.2 in progress: ECO 1, spread tables
+## Release 1.2: ECO 1, spread tables
 
 Release 1.2 adds ECO 1, which lets a table spread its rows over both request
 ports (bit 57 of the configuration record, design specification, section 10).
 It is made as an ECO on the frozen database of release 1.1. The frozen RTL,
-model, testbench and flow scripts are unchanged, so `make` still rebuilds
-run Layout 5. The patches in `eco/` are applied to a copy in
+model, testbench and flow stages make the same database as before, so `make`
+still rebuilds run Layout 5. The patches in `eco/` are applied to a copy in
 `build/eco1/source`, `make eco1` resynthesizes that copy with the frozen
 settings, runs the ECO 1 stage (`flow/eco/eco1.tcl`) on the final database
 and then the Vt swaps on its extraction (`flow/eco/eco1_vt.tcl`), and
 `signoff/ebp_eco1.toml` signs the result off with the same locked limits, a
 `[frozen]` table and goals of its own.
 
-Release 1.2 is not signed off yet. The ECO was developed on a copy of the run
-Layout 5 database in eight trials (run record ECO 1 trials). The release run,
-run ECO 1 (`make signoff` and `make release` from a clean checkout), has not
-been made, so there is no tag `v1.2`. A clean-clone trial of it (same run
-record, section 8) rebuilt the frozen database with the figures of run
-Layout 5, and its `signoff run signoff/ebp.toml` ended `SIGNOFF PASS` with
-the 18 recorded figures of Layout 5 to the last digit; it ran on a machine
-about half as fast, where the layout alone took 3 h 51 min, and was stopped
-in the routing of the ECO 1 stage. On the database of the last trial,
-trial H with the Vt swaps on its extraction, `signoff run
-signoff/ebp_eco1.toml --only logic,timing,layout,decks` passed all 22 checks
-that it ran, and `--only lock,design,bench,coverage,mutants,gatesim,faults`
-passed those seven groups (its goals check had no layout figures in that
-run). The own checks of the ECO database passed on it too, and the view
-check passed every item but the verdict of that partial run. The table gives
-the targets of the ECO database against trial H.
+Release 1.2 is the commit tagged `v1.2`, made by run ECO 1 (run record
+ECO 1): a clean clone of commit 4307e17 with an empty build folder, `make
+signoff THREADS=8 RECORD=1 ECO1_RECORD=1` and then `make release THREADS=8`.
+The commits after 4307e17 change documents and run records only. The run
+rebuilt the frozen database with every figure of run Layout 5, and
+`signoff run signoff/ebp.toml` ended `SIGNOFF PASS`. It then built the ECO
+database on it, and `signoff run signoff/ebp_eco1.toml` ended `SIGNOFF
+PASS`. Every own check of both databases passed, and `make release` ended
+`SIGNOFF PASS` for both configurations with nothing open. `signoff/pending`
+is empty. The table gives the targets of the ECO database against run ECO 1.
 
-| Target | Specification | Trial H | Source |
+| Target | Specification | Run ECO 1 | Source |
 |---|---|---|---|
-| Setup at SS, func | slack >= 0 | +15.9 ps | sign-off |
-| Setup lost by the ECO | at most 10 ps against +14.5 ps | none (1.4 ps gained) | sign-off of Layout 5 and trial H, `make eco1-stage-margins` |
-| Hold at FF, both modes | slack >= 0 | +2.4 ps (SS +15.8 ps) | sign-off |
-| `cells_moved`, `cells_added`, `cells_removed` | 0, at most 300, 0 | 0, 90, 0 (4 frozen cells swapped Vt in place) | sign-off figures |
-| `nets_rerouted` | at most 750 (2% of signal nets is 1,051) | 497 | sign-off figures |
+| Setup at SS, func | slack >= 0 | +15.9 ps (FF +200.2 ps) | sign-off |
+| Setup lost by the ECO | at most 10 ps against the frozen sign-off (+14.5 ps) | none (1.4 ps gained) | `make eco1-stage-margins` |
+| Hold, both modes | slack >= 0 | +2.4 ps at FF, +15.8 ps at SS | sign-off |
+| Shift mode | slack >= 0 | setup +4,335 ps | sign-off |
+| `cells_moved`, `cells_added`, `cells_removed` | 0, at most 300, 0 | 0, 90, 0 (4 frozen cells swapped Vt in place) | sign-off goals |
+| `nets_rerouted` | at most 750 (2% of signal nets is 1,051) | 497 | sign-off goals |
 | Frozen ports, pins, outline, placement, clock tree, M8 and M9 | unchanged, 16 new clock sinks excepted | pass | sign-off |
-| Equivalence, RTL against netlist | proved | pass, pass | sign-off |
-| Bench, gate-level runs, coverage, mutants, faults | as release 1.1, with the spread run and the spread fault | 12 runs (15 items), 24 gate-level items, 10 faults, pass | sign-off |
-| Routing, DRC, LVS, IR drop | as release 1.1 | pass; 1.16% | sign-off |
-| Scan | 8 chains of 1,117 and 1,118, shift through every chain | pass | own check |
-| Clock tree | as release 1.1 | 375.6 ps insertion, 70.5 ps skew at SS | own clock report |
-| Four-state simulation, SLVT share, floorplan | as release 1.1 | pass | own checks |
+| Equivalence, RTL against netlist | proved | pass | sign-off |
+| Bench, gate-level runs, coverage, mutants, faults | as release 1.1, with the spread run and the spread fault | 12 runs (15 items), 24 gate-level items, 99.66% and 99.16%, 90% and 95%, 11 faults | sign-off, `--release` |
+| Routing, DRC, LVS, IR drop | as release 1.1 | pass; 268 mm of wire, 141 um on M7; 1.16% | sign-off |
+| Scan | 8 chains, shift through every chain | 8 chains of 1,117 and 1,118, traced and shifted | own check |
+| Clock tree | as release 1.1 | 375.6 ps insertion, 70.5 ps skew at SS; 212.9 ps, 53.7 ps at FF | own clock report |
+| `scan_en` tree, four-state simulation, SLVT share, floorplan | as release 1.1 | pass | own checks |
+| Hand-off views | as release 1.1, from the ECO database | pass | `make view-check` |
 
-Open for release 1.2: run ECO 1 itself, with its full sign-off of both
-configurations, `make release` of both, the release views from the ECO
-database and their check, and the record rows of `ebp_eco1` in
-`runs/signoff.csv`. At the pace of that trial the whole run would take about
-seven and a half hours, so it needs a machine as fast as that of run
-Layout 5 (about four hours), with `make signoff` now starting the frozen
-database's sign-off beside the ECO 1 stage.
+Hold at FF is +2.4 ps, on the scan link from `u_tag_tracker/allocated[37]`
+into the spread flip-flop of descriptor 13. The items left open in release
+1.1 (below) stand for release 1.2 as well. Run record ECO 1 (section 6)
+traces the rise of the clock skew at SS from 63.2 ps in Layout 4 to 71.1 ps
+in Layout 5 to the gated branch of accumulate lane 3.
 
 ## Release 1.1
 
@@ -91,7 +85,7 @@ of run Layout 5.
 | Shift mode, 10 ns, `scan_en` timed | slack >= 0 with the 5 ns port budget | setup +4,333 ps (from `scan_en`), hold +9.9 ps | sign-off |
 | `scan_en` tree | designed tree; delay at most 600 ps at SS, 400 ps at FF | 4 levels, 138 buffers; 375.5 ps at SS, 291.8 ps at FF | `make scan-enable` |
 | Setup margin per stage | each stage's loss within its margin | every stage within; placement +20.7 ps, global route +15.5 ps, detailed route +1.9 ps (flow timer), sign-off +14.5 ps | `runs/stage_margins.rst` |
-| Estimated against extracted delay | within 10% for 90% of the worst 500 paths | 500 of 500 path delays (launch clock excluded) with the committed layer RC fit, largest +9.98% | `make rc-fit`; `runs/rc_fit.rst` |
+| Estimated against extracted delay | within 10% for 90% of the worst 500 paths | 500 of 500 path delays (launch clock excluded) with the committed layer RC fit, largest +9.96%, every net routed again with the global-route stage's settings (run ECO 1, frozen database) | `make rc-fit`; `runs/rc_fit.rst` |
 | Static IR drop | at most 3% per rail | 1.16% (8.1 mV) at 69.4 mW of workload power | sign-off |
 | Routing | M2 to M7 for signals, no violation | 267 mm of wire, 99 um on M7, none above; 0 router and 0 DRC violations; LVS pass | sign-off |
 | Throughput | 64/LANES + 1 cycles a row | 17 cycles at LANES = 4 (goal `row_cycles_over_plan` = 0) | sign-off bench |
@@ -135,10 +129,12 @@ integration notes:
 - The timing models are exact with the drivers, loads and 5% derates of the
   mode SDCs, cover mode `func` only, and their two-arc outputs were read in
   OpenSTA only. A parent timing mode `shift` must time the block flat.
-- The layer RC correlation does not judge the clock, and catches one layer's
-  resistance only from four times (M3, M4) and capacitance from 1.75 to
-  twice (M2 to M4). No estimate below the extraction, down to a third, fails
-  it. The committed fit is from an earlier routed database (DRT 1).
+- The layer RC correlation does not judge the clock. Its sensitivity was
+  measured on the stored guides of Layout 4, before the check routed every
+  net again: it caught one layer's resistance only from four times (M3, M4)
+  and capacitance from 1.75 to twice (M2 to M4), and no estimate below the
+  extraction, down to a third. It was not measured again. The committed fit
+  is from an earlier routed database (DRT 1).
 - The placement stage still names each `scan_en` tree buffer and its net
   alike. The final stage renames the nets, but the flow's own timer in the
   route and ECO stages read those nets with nodes dropped (they are constant
