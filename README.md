@@ -29,7 +29,8 @@ and then the Vt swaps on its extraction (`flow/eco/eco1_vt.tcl`), and
 `signoff/ebp_eco1.toml` signs the result off with the same locked limits, a
 `[frozen]` table and goals of its own.
 
-Release 1.2 is the commit tagged `v1.2`, made by run ECO 1 (run record
+Release 1.2 is commit 435a78c (tag `v1.2`), and the commit after it only
+names it here. It was made by run ECO 1 (run record
 ECO 1): a clean clone of commit 4307e17 with an empty build folder, `make
 signoff THREADS=8 RECORD=1 ECO1_RECORD=1` and then `make release THREADS=8`.
 The commits after 4307e17 change documents and run records only. The run
